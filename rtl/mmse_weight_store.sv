@@ -1,0 +1,157 @@
+// Double-buffered weight store with the lane write port and the combiner read pipeline.
+module mmse_weight_store #(
+  parameter int LANES = 4
+) (
+  input  logic                 clk,
+  input  logic                 read_clk,
+  input  logic                 rst,
+
+  input  logic [LANES-1:0]     w_req,
+  input  logic [LANES*9-1:0]   w_tone,
+  input  logic [LANES*512-1:0] w_data,
+  output logic [LANES-1:0]     w_grant,
+  input  logic [LANES-1:0]     write_allowed,
+  input  logic [LANES-1:0]     write_discard,
+
+  input  logic                 active_half,
+  input  logic                 weights_valid,
+
+  input  logic                 comb_rd,
+  input  logic [7:0]           comb_addr,
+  output logic [1023:0]        comb_data,
+  output logic                 comb_valid,
+
+  output logic                 read_active
+);
+
+  // WRITE ARBITRATION
+  // Fixed priority, lowest lane first. A lane requests once per tone and holds the request, so none can starve.
+  logic [LANES-1:0] candidates;
+  logic             granted;
+  logic             granted_discard;
+
+  assign candidates = w_req & write_allowed;
+  assign w_grant = candidates & ~(candidates - LANES'(1));
+  assign granted = |candidates;
+  assign granted_discard = |(w_grant & write_discard);
+
+  // WRITE REGISTER
+  logic         write_valid;
+  logic         write_half;
+  logic [8:0]   write_tone;
+  logic [511:0] write_data;
+  logic [8:0]   selected_tone;
+  logic [511:0] selected_data;
+
+  always_comb begin
+    selected_tone = '0;
+    selected_data = '0;
+    for (int i = 0; i < LANES; i++) begin
+      selected_tone = selected_tone | (w_tone[9*i +: 9] & {9{w_grant[i]}});
+      selected_data = selected_data | (w_data[512*i +: 512] & {512{w_grant[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= granted & ~granted_discard;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted & ~granted_discard) begin
+      write_half <= ~active_half;
+      write_tone <= selected_tone;
+      write_data <= selected_data;
+    end
+  end
+
+  // INPUT REGISTERS
+  logic       read_sampled;
+  logic [7:0] address_sampled;
+  logic       half_sampled;
+  logic       valid_sampled;
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_sampled <= 1'b0;
+    end else begin
+      read_sampled <= comb_rd;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    address_sampled <= comb_addr;
+    half_sampled <= active_half;
+    valid_sampled <= weights_valid;
+  end
+
+  // MACROS
+  // Index 8*half + 4*parity + row. Lanes write only the shadow half and the combiner reads only the half
+  // sampled with its address, so a write and a read never meet on one macro.
+  logic [127:0] read_data [16];
+  logic         macro_read;
+
+  assign macro_read = read_sampled & valid_sampled;
+
+  for (genvar m = 0; m < 16; m++) begin : macro
+    logic read_here;
+    logic write_here;
+
+    assign read_here = macro_read & (half_sampled == 1'(m / 8));
+    assign write_here = write_valid & (write_half == 1'(m / 8)) & (write_tone[0] == 1'((m / 4) % 2));
+
+    mmse_sram_256x128 sram (
+      .clk   (clk),
+      .ce    (read_here | write_here),
+      .we    (write_here),
+      .addr  (write_here ? write_tone[8:1] : address_sampled),
+      .wdata (write_data[128*(m % 4) +: 128]),
+      .rdata (read_data[m])
+    );
+  end
+
+  // CAPTURE REGISTERS
+  logic          valid_accessed;
+  logic          half_accessed;
+  logic          valid_captured;
+  logic [1023:0] captured;
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      valid_accessed <= 1'b0;
+      valid_captured <= 1'b0;
+    end else begin
+      valid_accessed <= macro_read;
+      valid_captured <= valid_accessed;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    half_accessed <= half_sampled;
+  end
+
+  for (genvar pair = 0; pair < 8; pair++) begin : capture
+    always_ff @(posedge read_clk) begin
+      captured[128*pair +: 128] <= half_accessed ? read_data[8 + pair] : read_data[pair];
+    end
+  end
+
+  // OUTPUT REGISTERS
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      comb_valid <= 1'b0;
+    end else begin
+      comb_valid <= valid_captured;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    comb_data <= captured;
+  end
+
+  assign read_active = read_sampled | valid_accessed | valid_captured | comb_valid;
+
+endmodule
