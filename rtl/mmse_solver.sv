@@ -1,6 +1,6 @@
 // MMSE combiner weight solver: reset staging, unit clock gates and unit instances.
 module mmse_solver #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic          core_clk,
   input  logic          axi_clk,
