@@ -1,0 +1,1894 @@
+`timescale 1ns/1ps
+
+// Self-checking testbench of mmse_solver, one run per +test.
+module mmse_solver_tb;
+
+  // SIZES AND LIMITS
+  localparam int TONES = 352;
+  localparam int BEATS = 4 * TONES;
+  localparam int PAIRS = TONES / 2;
+  localparam int MAX_FRAMES = 32;
+  localparam int MAX_SENT = 64;
+  localparam int MAX_SWAPS = 16;
+  localparam int READ_LATENCY = 4;
+  localparam int STROBE_TO_READ = 2;     // sym_strobe is registered: reads from two cycles after it see the new half
+  localparam int READY_AFTER_RESET = 1;  // ch_ready stays low this long after the core domain's own reset falls
+  localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 4;
+  localparam int SOLVE_LIMIT = 20400;
+  localparam int AXI_TIMEOUT = 2000;
+  localparam int STROBE_WAIT_RESET = 1024;
+  localparam logic [31:0] ID_VALUE = 32'h4D4D5345;
+
+  // REGISTER MAP
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONFIG_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] SOLVES_ADDRESS = 12'h010;
+  localparam logic [11:0] FRAME_ERRORS_ADDRESS = 12'h014;
+  localparam logic [11:0] SUPERSEDED_ADDRESS = 12'h018;
+  localparam logic [11:0] SWAPS_ADDRESS = 12'h01C;
+  localparam logic [11:0] STALLS_ADDRESS = 12'h020;
+  localparam logic [11:0] SOLVE_CYCLES_ADDRESS = 12'h024;
+  localparam logic [11:0] SIGMA2_ADDRESS = 12'h028;
+  localparam logic [11:0] SCRATCH_ADDRESS = 12'h02C;
+  localparam logic [11:0] COUNTER_CLEAR_ADDRESS = 12'h030;
+  localparam logic [11:0] STROBE_WAIT_ADDRESS = 12'h034;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // STATUS BITS
+  localparam int WEIGHTS_VALID_BIT = 0;
+  localparam int ACTIVE_HALF_BIT = 1;
+  localparam int SHADOW_READY_BIT = 2;
+  localparam int SOLVE_ACTIVE_BIT = 3;
+  localparam int IN_FRAME_BIT = 4;
+
+  // FRAME ROLES IN tests/cases
+  localparam int TYPICAL_FRAMES = 4;
+  int typical_frame [TYPICAL_FRAMES] = '{0, 1, 2, 3};
+  localparam int EXTREME_FRAMES = 5;
+  int extreme_frame [EXTREME_FRAMES] = '{4, 5, 6, 7, 8};
+
+  // PORTS
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic ch_valid;
+  logic ch_ready;
+  logic ch_first;
+  logic ch_last;
+  logic [127:0] ch_data;
+  logic [15:0] sigma2;
+  logic comb_rd;
+  logic [7:0] comb_addr;
+  logic [1023:0] comb_data;
+  logic comb_valid;
+  logic sym_strobe;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  mmse_solver dut (
+    .core_clk(core_clk),
+    .axi_clk(axi_clk),
+    .core_rst_n(core_rst_n),
+    .axi_rst_n(axi_rst_n),
+    .ch_valid(ch_valid),
+    .ch_ready(ch_ready),
+    .ch_first(ch_first),
+    .ch_last(ch_last),
+    .ch_data(ch_data),
+    .sigma2(sigma2),
+    .comb_rd(comb_rd),
+    .comb_addr(comb_addr),
+    .comb_data(comb_data),
+    .comb_valid(comb_valid),
+    .sym_strobe(sym_strobe),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // RESULT
+  int failures;
+  string test_name;
+
+  function automatic void fail(string message);
+    failures++;
+    $display("BENCH FAIL core cycle %0d: %s", cycle, message);
+    if (failures >= 12) begin
+      $display("BENCH FAIL %0d checks failed, stopping", failures);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  // CLOCKS
+  real period_ns;
+  real drive_ns;          // inputs change this long after a rising edge
+  real sample_ns;         // core outputs are read this long after a rising edge
+  real axi_sample_ns;
+  longint cycle;
+  longint axi_cycle;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
+    drive_ns = 0.2 * period_ns;
+    sample_ns = 0.8 * period_ns;
+    axi_sample_ns = 1.8 * period_ns;
+    cycle = 0;
+    axi_cycle = 0;
+    core_clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+      if (core_clk) axi_clk = ~axi_clk;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge axi_clk) axi_cycle <= axi_cycle + 1;
+
+  task automatic core_step();
+    @(posedge core_clk);
+    #(drive_ns);
+  endtask
+
+  task automatic core_steps(input longint count);
+    repeat (count) core_step();
+  endtask
+
+  task automatic core_sample();
+    #(sample_ns - drive_ns);
+  endtask
+
+  task automatic axi_step();
+    @(posedge axi_clk);
+    #(drive_ns);
+  endtask
+
+  task automatic axi_sample();
+    #(axi_sample_ns - drive_ns);
+  endtask
+
+  task automatic wait_until_cycle(input longint target);
+    while (cycle < target) core_step();
+  endtask
+
+  // VECTORS
+  int frame_total;
+  logic [16:0] sigma2_table [MAX_FRAMES];
+  logic [128:0] channel_table [MAX_FRAMES * BEATS];
+  logic [512:0] weight_table [MAX_FRAMES * TONES];
+
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  // A word one bit wider than the file's marks entries the file did not fill.
+  task automatic load_vectors();
+    string name;
+    int missing;
+    for (int k = 0; k < MAX_FRAMES; k++) sigma2_table[k] = 17'h10000;
+    name = "tests/cases/frames.hex";
+    if (!file_exists(name)) begin
+      fail({"missing vector file ", name});
+      return;
+    end
+    $readmemh(name, sigma2_table);
+    frame_total = 0;
+    while (frame_total < MAX_FRAMES && !sigma2_table[frame_total][16]) frame_total++;
+    if (frame_total == 0) fail({"no frame listed in ", name});
+
+    for (int k = 0; k < frame_total; k++) begin
+      for (int b = 0; b < BEATS; b++) channel_table[k * BEATS + b] = {1'b1, 128'h0};
+      for (int t = 0; t < TONES; t++) weight_table[k * TONES + t] = {1'b1, 512'h0};
+      name = $sformatf("tests/cases/frame_%02d.ch.hex", k);
+      if (!file_exists(name)) fail({"missing vector file ", name});
+      else $readmemh(name, channel_table, k * BEATS, k * BEATS + BEATS - 1);
+      name = $sformatf("tests/cases/frame_%02d.w.hex", k);
+      if (!file_exists(name)) fail({"missing vector file ", name});
+      else $readmemh(name, weight_table, k * TONES, k * TONES + TONES - 1);
+      missing = 0;
+      for (int b = 0; b < BEATS; b++) missing += channel_table[k * BEATS + b][128];
+      if (missing != 0) fail($sformatf("frame %0d: %0d channel beats missing from its file", k, missing));
+      missing = 0;
+      for (int t = 0; t < TONES; t++) missing += weight_table[k * TONES + t][512];
+      if (missing != 0) fail($sformatf("frame %0d: %0d weight lines missing from its file", k, missing));
+    end
+    note($sformatf("loaded %0d frames", frame_total));
+  endtask
+
+  task automatic need_frame(input int frame);
+    if (frame >= frame_total) begin
+      fail($sformatf("this run needs frame %0d and tests/cases has %0d", frame, frame_total));
+      finish_run();
+    end
+  endtask
+
+  function automatic logic [511:0] expected_weights(input int frame, input int tone);
+    return weight_table[frame * TONES + tone][511:0];
+  endfunction
+
+  function automatic logic [127:0] beat_data(input int frame, input int beat);
+    return channel_table[frame * BEATS + (beat % BEATS)][127:0];
+  endfunction
+
+  function automatic logic [15:0] frame_sigma2(input int frame);
+    return sigma2_table[frame][15:0];
+  endfunction
+
+  // BENCH VIEW OF THE RESETS
+  // The block registers both reset pins on axi_clk, then the core reset once
+  // more on core_clk; these flops hold what the block's do.
+  logic core_reset_sampled;
+  logic axi_reset_sampled;
+  logic core_reset_staged;       // the core domain's own copy, one core cycle later
+  always @(posedge axi_clk) begin
+    core_reset_sampled <= core_rst_n;
+    axi_reset_sampled <= axi_rst_n;
+  end
+  always @(posedge core_clk) core_reset_staged <= core_reset_sampled;
+
+  bit core_armed;                // a core reset has acted since time 0
+  bit axi_armed;
+  bit core_in_reset;
+  longint core_reset_entry;      // first cycle of the last core reset
+  longint core_reset_exit;       // first cycle after it
+  bit axi_in_reset;
+  longint axi_reset_entry;
+
+  // PORT DRIVERS
+  task automatic drive_core_reset(input int length);
+    core_step();
+    core_rst_n = 1'b0;
+    core_steps(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic drive_axi_reset(input int length);
+    axi_step();
+    axi_rst_n = 1'b0;
+    repeat (length) axi_step();
+    axi_rst_n = 1'b1;
+  endtask
+
+  // Both pins fall on one axi_clk edge; each rises after its own length.
+  task automatic drive_both_resets(input int core_length, input int axi_length);
+    axi_step();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fork
+      begin
+        core_steps(core_length);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (axi_length) axi_step();
+        axi_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // CHANNEL DRIVER
+  int channel_gap_percent;       // chance of an idle cycle before a beat
+  int channel_sweep;             // tones paced T plus a lateness that sweeps 0 to this, if set
+  longint channel_tone_due;
+  bit channel_garbage;           // drive noise on the channel inputs while ch_valid is low
+  int sent_total;
+  int sent_frame [MAX_SENT];
+  longint sent_last_cycle [MAX_SENT];
+  int sent_beats [MAX_SENT];
+  bit channel_stop;              // the driver drops its frame at the next cycle
+
+  task automatic channel_idle();
+    ch_valid = 1'b0;
+    if (channel_garbage) begin
+      ch_first = 1'($urandom);
+      ch_last = 1'($urandom);
+      ch_data = {$urandom, $urandom, $urandom, $urandom};
+      sigma2 = 16'($urandom);
+    end
+  endtask
+
+  // Presents one beat from the current drive slot until it is taken, and
+  // returns in the drive slot after the transfer.
+  task automatic send_beat(input logic [127:0] data, input bit first, input bit last,
+                           input logic [15:0] value, output longint taken);
+    int waited;
+    while (channel_gap_percent > 0 && $urandom_range(99) < channel_gap_percent) begin
+      channel_idle();
+      core_step();
+    end
+    ch_valid = 1'b1;
+    ch_data = data;
+    ch_first = first;
+    ch_last = last;
+    sigma2 = first ? value : ~value;
+    waited = 0;
+    forever begin
+      core_sample();
+      if (ch_ready) break;
+      core_step();
+      if (channel_stop) begin
+        channel_idle();
+        taken = -1;
+        return;
+      end
+      waited++;
+      if (waited == 100000) begin
+        fail("channel beat not taken in 100,000 cycles");
+        finish_run();
+      end
+    end
+    taken = cycle;
+    core_step();
+    channel_idle();
+  endtask
+
+  // Sends beats start.. of a frame, with ch_first and ch_last on the given
+  // beats (-1 for none). Beats past 1,407 repeat the frame's data.
+  task automatic perform_frame(input int frame, input int count, input int first_beat,
+                               input int last_beat, input int start);
+    longint taken;
+    int index;
+    index = sent_total;
+    if (sent_total < MAX_SENT) sent_total++;
+    sent_frame[index] = frame;
+    for (int b = start; b < start + count; b++) begin
+      if (channel_sweep > 0 && b % 4 == 0) begin
+        while (cycle < channel_tone_due) begin
+          channel_idle();
+          core_step();
+        end
+        channel_tone_due = cycle + tone_period + (7 * (b / 4)) % (channel_sweep + 1);
+      end
+      send_beat(beat_data(frame, b), b == first_beat, b == last_beat, frame_sigma2(frame), taken);
+      if (taken < 0) return;
+      sent_last_cycle[index] = taken;
+      sent_beats[index] = b + 1 - start;
+      if (channel_stop) return;
+    end
+  endtask
+
+  // One process drives the channel port; callers hand it a frame and wait.
+  int channel_ticket;
+  int channel_finished;
+  int channel_frame;
+  int channel_count;
+  int channel_first_beat;
+  int channel_last_beat;
+  int channel_start;
+
+  initial begin
+    channel_ticket = 0;
+    channel_finished = 0;
+    forever begin
+      wait (channel_ticket != channel_finished);
+      perform_frame(channel_frame, channel_count, channel_first_beat, channel_last_beat, channel_start);
+      channel_finished = channel_ticket;
+    end
+  end
+
+  task automatic send_frame_beats(input int frame, input int count, input int first_beat,
+                                  input int last_beat, input int start = 0);
+    need_frame(frame);
+    channel_frame = frame;
+    channel_count = count;
+    channel_first_beat = first_beat;
+    channel_last_beat = last_beat;
+    channel_start = start;
+    channel_ticket++;
+    wait (channel_finished == channel_ticket);
+  endtask
+
+  task automatic send_frame(input int frame);
+    send_frame_beats(frame, BEATS, 0, BEATS - 1);
+  endtask
+
+  // COMBINER DRIVER
+  bit reading;
+  int read_gap_percent;
+  bit read_random_order;
+  int read_next;
+
+  initial begin
+    comb_rd = 1'b0;
+    comb_addr = 8'h0;
+    reading = 0;
+    read_gap_percent = 0;
+    read_random_order = 0;
+    read_next = 0;
+    forever begin
+      core_step();
+      if (reading && (read_gap_percent == 0 || $urandom_range(99) >= read_gap_percent)) begin
+        comb_rd = 1'b1;
+        comb_addr = 8'(read_random_order ? $urandom_range(PAIRS - 1) : read_next);
+        read_next = (read_next + 1) % PAIRS;
+      end else begin
+        comb_rd = 1'b0;
+        comb_addr = 8'($urandom);
+      end
+    end
+  end
+
+  // STROBE DRIVER
+  longint strobe_next;           // cycle of the next strobe, -1 for none
+  longint strobe_period;         // 0 for single strobes
+  bit strobe_always;
+  longint strobe_cycles [$];
+
+  initial begin
+    sym_strobe = 1'b0;
+    strobe_next = -1;
+    strobe_period = 0;
+    strobe_always = 0;
+    forever begin
+      core_step();
+      if (strobe_always || cycle == strobe_next) begin
+        sym_strobe = 1'b1;
+        if (cycle == strobe_next) strobe_next = strobe_period > 0 ? strobe_next + strobe_period : -1;
+      end else begin
+        sym_strobe = 1'b0;
+      end
+    end
+  end
+
+  task automatic strobe_at(input longint target);
+    if (target <= cycle + 1) fail($sformatf("strobe wanted at cycle %0d, already past", target));
+    strobe_period = 0;
+    strobe_next = target;
+  endtask
+
+  task automatic strobe_every(input longint period, input longint start);
+    strobe_period = period;
+    strobe_next = start;
+  endtask
+
+  function automatic longint last_strobe_in(input longint low, input longint high);
+    for (int i = strobe_cycles.size() - 1; i >= 0; i--) begin
+      if (strobe_cycles[i] < low) return -1;
+      if (strobe_cycles[i] <= high) return strobe_cycles[i];
+    end
+    return -1;
+  endfunction
+
+  function automatic longint strobe_before(input longint limit);
+    for (int i = strobe_cycles.size() - 1; i >= 0; i--) if (strobe_cycles[i] < limit) return strobe_cycles[i];
+    return -1;
+  endfunction
+
+  // COMBINER SCOREBOARD
+  // swap_order lists the frames in the order they must reach the combiner.
+  // A read that shows the next frame moves the scoreboard on, which must
+  // follow a strobe and must not mix with reads of the old frame after it.
+  int swap_order [$];
+  int active;                    // index into swap_order, -1 before the first swap
+  bit weights_valid_model;       // a swap seen since the last core reset
+  bit covered [MAX_SWAPS][PAIRS];
+  longint swap_strobe [MAX_SWAPS];
+  longint swap_read [MAX_SWAPS];
+  longint last_before_read;      // last read that showed the state before a swap
+  bit read_issued [8];
+  logic [7:0] read_address [8];
+  bit read_expect_low [8];
+  bit comb_valid_forbidden;      // comb_valid must be low in this cycle
+  bit ch_ready_forbidden;
+
+  function automatic bit pair_matches(input int frame, input int address, input logic [1023:0] data);
+    return data[511:0] == expected_weights(frame, 2 * address)
+        && data[1023:512] == expected_weights(frame, 2 * address + 1);
+  endfunction
+
+  function automatic void report_mismatch(input int frame, input int address, input logic [1023:0] data,
+                                          input longint issue);
+    logic [511:0] expected;
+    logic [511:0] actual;
+    for (int half = 0; half < 2; half++) begin
+      expected = expected_weights(frame, 2 * address + half);
+      actual = data[512 * half +: 512];
+      if (expected != actual) begin
+        fail($sformatf("read of cycle %0d, tone %0d: W differs from frame %0d", issue, 2 * address + half, frame));
+        for (int r = 0; r < 4; r++)
+          for (int c = 0; c < 4; c++)
+            if (expected[128 * r + 32 * c +: 32] != actual[128 * r + 32 * c +: 32])
+              $display("    W[%0d][%0d] expected %08h got %08h", r, c,
+                       expected[128 * r + 32 * c +: 32], actual[128 * r + 32 * c +: 32]);
+      end
+    end
+  endfunction
+
+  function automatic int pairs_covered(input int index);
+    int count = 0;
+    for (int a = 0; a < PAIRS; a++) count += covered[index][a];
+    return count;
+  endfunction
+
+  function automatic void advance(input longint issue, input int address, input logic [1023:0] data);
+    int next = active + 1;
+    longint strobe;
+    if (next >= swap_order.size() || next >= MAX_SWAPS) begin
+      if (active >= 0) report_mismatch(swap_order[active], address, data, issue);
+      else fail($sformatf("comb_valid high for the read of cycle %0d with no solve expected", issue));
+      return;
+    end
+    if (!pair_matches(swap_order[next], address, data)) begin
+      if (active >= 0 && weights_valid_model) report_mismatch(swap_order[active], address, data, issue);
+      else report_mismatch(swap_order[next], address, data, issue);
+      return;
+    end
+    strobe = last_strobe_in(last_before_read - STROBE_TO_READ + 1, issue - STROBE_TO_READ);
+    if (strobe < 0)
+      fail($sformatf("frame %0d reached the combiner at the read of cycle %0d without a strobe after the read of cycle %0d",
+                     swap_order[next], issue, last_before_read));
+    if (active >= 0 && weights_valid_model && pairs_covered(active) != PAIRS)
+      fail($sformatf("frame %0d left the combiner with only %0d of %0d pairs read",
+                     swap_order[active], pairs_covered(active), PAIRS));
+    active = next;
+    weights_valid_model = 1;
+    swap_strobe[active] = strobe;
+    swap_read[active] = issue;
+    covered[active][address] = 1;
+    last_before_read = issue;
+    note($sformatf("frame %0d reached the combiner (strobe of cycle %0d, first read of cycle %0d)",
+                   swap_order[active], strobe, issue));
+  endfunction
+
+  function automatic void check_read(input longint issue, input int address, input bit expect_low);
+    if (address >= PAIRS) return;
+    if (expect_low) begin
+      if (comb_valid) fail($sformatf("comb_valid high for the read of cycle %0d, presented in or just after a core reset", issue));
+      return;
+    end
+    if (!weights_valid_model) begin
+      if (!comb_valid) begin
+        last_before_read = issue;
+        return;
+      end
+      advance(issue, address, comb_data);
+      return;
+    end
+    if (!comb_valid) begin
+      fail($sformatf("comb_valid low for the read of cycle %0d after weights became valid", issue));
+      return;
+    end
+    if (pair_matches(swap_order[active], address, comb_data)) begin
+      covered[active][address] = 1;
+      if (!(active + 1 < swap_order.size() && pair_matches(swap_order[active + 1], address, comb_data)))
+        last_before_read = issue;
+      return;
+    end
+    advance(issue, address, comb_data);
+  endfunction
+
+  // CORE MONITOR
+  // Runs late in every core cycle, after the inputs were driven and before
+  // the next edge, so it sees exactly what the block samples.
+  function automatic void core_monitor();
+    int slot;
+    int old;
+    bit deep_reset;
+
+    if (!core_reset_staged) begin
+      if (!core_in_reset) core_reset_entry = cycle;
+      core_in_reset = 1;
+      core_armed = 1;
+      weights_valid_model = 0;
+    end else if (core_in_reset) begin
+      core_in_reset = 0;
+      core_reset_exit = cycle;
+      last_before_read = cycle;
+    end
+
+    // ch_ready and comb_valid are flops, so they may still show their old
+    // value in the first cycle of a reset.
+    deep_reset = core_in_reset && cycle > core_reset_entry;
+    ch_ready_forbidden = core_armed && (deep_reset || (!core_in_reset && cycle < core_reset_exit + READY_AFTER_RESET));
+
+    slot = int'(cycle % 8);
+    read_issued[slot] = comb_rd;
+    read_address[slot] = comb_addr;
+    read_expect_low[slot] = !core_armed || core_in_reset;
+    comb_valid_forbidden = 0;
+    if (cycle >= READ_LATENCY && core_armed) begin
+      old = int'((cycle - READ_LATENCY) % 8);
+      comb_valid_forbidden = deep_reset || !read_issued[old] || read_expect_low[old];
+      if (read_issued[old] && !core_in_reset) check_read(cycle - READ_LATENCY, read_address[old], read_expect_low[old]);
+    end
+
+    if (sym_strobe) strobe_cycles.push_back(cycle);
+  endfunction
+
+  initial begin
+    core_reset_sampled = 1'b1;
+    axi_reset_sampled = 1'b1;
+    core_reset_staged = 1'b1;
+    core_armed = 0;
+    core_in_reset = 0;
+    core_reset_entry = 0;
+    core_reset_exit = 0;
+    active = -1;
+    weights_valid_model = 0;
+    last_before_read = 0;
+    comb_valid_forbidden = 0;
+    ch_ready_forbidden = 0;
+    for (int i = 0; i < 8; i++) begin
+      read_issued[i] = 0;
+      read_address[i] = 0;
+      read_expect_low[i] = 1;
+    end
+    for (int s = 0; s < MAX_SWAPS; s++) begin
+      swap_strobe[s] = -1;
+      swap_read[s] = -1;
+      for (int a = 0; a < PAIRS; a++) covered[s][a] = 0;
+    end
+    forever begin
+      @(posedge core_clk);
+      #(sample_ns);
+      core_monitor();
+    end
+  end
+
+  // AXI MONITOR
+  int writes_taken;
+  int write_data_taken;
+  int writes_answered;
+  int reads_taken;
+  int reads_answered;
+  bit axi_ready_forbidden;
+
+  function automatic void axi_monitor();
+    if (!axi_reset_sampled || !core_reset_sampled) axi_armed = 1;
+    axi_ready_forbidden = axi_armed && (!axi_reset_sampled || !core_reset_sampled);
+    if (!axi_reset_sampled) begin
+      if (!axi_in_reset) axi_reset_entry = axi_cycle;
+      axi_in_reset = 1;
+      writes_taken = 0;
+      write_data_taken = 0;
+      writes_answered = 0;
+      reads_taken = 0;
+      reads_answered = 0;
+      return;
+    end
+    axi_in_reset = 0;
+    if (!axi_armed) return;
+    if (s_axi_bvalid && (writes_answered >= writes_taken || writes_answered >= write_data_taken))
+      fail("bvalid with no write outstanding");
+    if (s_axi_rvalid && reads_answered >= reads_taken)
+      fail("rvalid with no read outstanding");
+    if (s_axi_awvalid && s_axi_awready) writes_taken++;
+    if (s_axi_wvalid && s_axi_wready) write_data_taken++;
+    if (s_axi_bvalid && s_axi_bready) writes_answered++;
+    if (s_axi_arvalid && s_axi_arready) reads_taken++;
+    if (s_axi_rvalid && s_axi_rready) reads_answered++;
+  endfunction
+
+  initial begin
+    axi_armed = 0;
+    axi_in_reset = 0;
+    axi_reset_entry = 0;
+    axi_ready_forbidden = 0;
+    writes_taken = 0;
+    write_data_taken = 0;
+    writes_answered = 0;
+    reads_taken = 0;
+    reads_answered = 0;
+    forever begin
+      @(posedge axi_clk);
+      #(axi_sample_ns);
+      axi_monitor();
+    end
+  end
+
+  // PORT PROTOCOL ASSERTIONS
+  bit axi_live;
+  assign axi_live = axi_armed && axi_reset_sampled;
+
+  bvalid_held: assert property (@(posedge axi_clk) disable iff (!axi_live)
+                                s_axi_bvalid && !s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp))
+    else fail("bvalid dropped or bresp changed before bready");
+  rvalid_held: assert property (@(posedge axi_clk) disable iff (!axi_live)
+                                s_axi_rvalid && !s_axi_rready |=> s_axi_rvalid && $stable({s_axi_rresp, s_axi_rdata}))
+    else fail("rvalid dropped or rdata changed before rready");
+  axi_ready_in_reset: assert property (@(posedge axi_clk) axi_ready_forbidden |-> !(s_axi_awready || s_axi_wready || s_axi_arready))
+    else fail("an AXI ready output is high while a domain is in reset");
+  axi_valid_in_reset: assert property (@(posedge axi_clk) axi_armed && !axi_reset_sampled && axi_cycle > axi_reset_entry |-> !(s_axi_bvalid || s_axi_rvalid))
+    else fail("bvalid or rvalid high during an AXI reset");
+  ch_ready_in_reset: assert property (@(posedge core_clk) ch_ready_forbidden |-> !ch_ready)
+    else fail("ch_ready high while the core is in reset or just left it");
+  comb_valid_gated: assert property (@(posedge core_clk) comb_valid_forbidden |-> !comb_valid)
+    else fail("comb_valid high without a read four cycles earlier, or during a core reset");
+
+  // AXI MASTER
+  // One write and one read may be in flight at once, each in its own
+  // process. An AXI reset drops the transfer, as the master is reset too.
+  longint write_taken_cycle;     // axi cycle of the last write handshake
+  longint read_taken_cycle;
+
+  task automatic perform_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                               input int order, input int response_delay,
+                               output logic [1:0] response, output bit completed);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 0;
+    data_done = 0;
+    completed = 0;
+    response = 2'bxx;
+    axi_step();
+    if (order != 2) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = address;
+    end
+    if (order != 1) begin
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = data;
+      s_axi_wstrb = strobes;
+    end
+    waited = 0;
+    while (!(address_done && data_done)) begin
+      axi_sample();
+      if (!axi_rst_n) begin
+        axi_write_idle();
+        return;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1;
+        write_taken_cycle = axi_cycle;
+      end
+      if (s_axi_wvalid && s_axi_wready) begin
+        data_done = 1;
+        write_taken_cycle = axi_cycle;
+      end
+      axi_step();
+      if (address_done && s_axi_awvalid) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 12'($urandom);
+      end
+      if (data_done && s_axi_wvalid) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = $urandom;
+      end
+      if (order == 1 && address_done && !data_done && !s_axi_wvalid) begin
+        s_axi_wvalid = 1'b1;
+        s_axi_wdata = data;
+        s_axi_wstrb = strobes;
+      end
+      if (order == 2 && data_done && !address_done && !s_axi_awvalid) begin
+        s_axi_awvalid = 1'b1;
+        s_axi_awaddr = address;
+      end
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("write to %03h not taken in %0d axi cycles", address, AXI_TIMEOUT));
+        axi_write_idle();
+        return;
+      end
+    end
+    waited = 0;
+    forever begin
+      s_axi_bready = waited >= response_delay;
+      axi_sample();
+      if (!axi_rst_n) begin
+        axi_write_idle();
+        return;
+      end
+      if (s_axi_bvalid && s_axi_bready) break;
+      axi_step();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no write response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
+        axi_write_idle();
+        return;
+      end
+    end
+    response = s_axi_bresp;
+    completed = 1;
+    axi_step();
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_write_idle();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+  endtask
+
+  task automatic perform_read(input logic [11:0] address, input int response_delay,
+                              output logic [31:0] data, output logic [1:0] response, output bit completed,
+                              output longint taken, output longint answered);
+    int waited;
+    completed = 0;
+    data = 32'hxxxxxxxx;
+    response = 2'bxx;
+    axi_step();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    waited = 0;
+    forever begin
+      axi_sample();
+      if (!axi_rst_n) begin
+        axi_read_idle();
+        return;
+      end
+      if (s_axi_arready) break;
+      axi_step();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("read of %03h not taken in %0d axi cycles", address, AXI_TIMEOUT));
+        axi_read_idle();
+        return;
+      end
+    end
+    taken = cycle;
+    read_taken_cycle = axi_cycle;
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 12'($urandom);
+    waited = 0;
+    forever begin
+      s_axi_rready = waited >= response_delay;
+      axi_sample();
+      if (!axi_rst_n) begin
+        axi_read_idle();
+        return;
+      end
+      if (s_axi_rvalid && s_axi_rready) break;
+      axi_step();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        fail($sformatf("no read response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
+        axi_read_idle();
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    response = s_axi_rresp;
+    answered = cycle;
+    completed = 1;
+    axi_step();
+    s_axi_rready = 1'b0;
+  endtask
+
+  task automatic axi_read_idle();
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  endtask
+
+  semaphore write_lock;
+  semaphore read_lock;
+  int write_ticket;
+  int write_finished;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobes;
+  int write_order;
+  int write_delay;
+  logic [1:0] write_response;
+  bit write_completed;
+  int read_ticket;
+  int read_finished;
+  logic [11:0] read_request_address;
+  int read_delay;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  bit read_completed;
+  longint read_taken;
+  longint read_answered;
+
+  initial begin
+    write_lock = new(1);
+    read_lock = new(1);
+    write_ticket = 0;
+    write_finished = 0;
+    forever begin
+      wait (write_ticket != write_finished);
+      perform_write(write_address, write_data, write_strobes, write_order, write_delay,
+                    write_response, write_completed);
+      write_finished = write_ticket;
+    end
+  end
+
+  initial begin
+    read_ticket = 0;
+    read_finished = 0;
+    forever begin
+      wait (read_ticket != read_finished);
+      perform_read(read_request_address, read_delay, read_data, read_response, read_completed,
+                   read_taken, read_answered);
+      read_finished = read_ticket;
+    end
+  end
+
+  task automatic axi_write_full(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                                input int order, input int response_delay,
+                                output logic [1:0] response, output bit completed);
+    write_lock.get(1);
+    write_address = address;
+    write_data = data;
+    write_strobes = strobes;
+    write_order = order;
+    write_delay = response_delay;
+    write_ticket++;
+    wait (write_finished == write_ticket);
+    response = write_response;
+    completed = write_completed;
+    write_lock.put(1);
+  endtask
+
+  task automatic axi_read_full(input logic [11:0] address, input int response_delay,
+                               output logic [31:0] data, output logic [1:0] response, output bit completed,
+                               output longint taken, output longint answered);
+    read_lock.get(1);
+    read_request_address = address;
+    read_delay = response_delay;
+    read_ticket++;
+    wait (read_finished == read_ticket);
+    data = read_data;
+    response = read_response;
+    completed = read_completed;
+    taken = read_taken;
+    answered = read_answered;
+    read_lock.put(1);
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_write_full(address, data, 4'hF, 0, 0, response, completed);
+    if (!completed) fail($sformatf("write to %03h did not complete", address));
+    else if (response != OKAY) fail($sformatf("write to %03h answered %02b, expected OKAY", address, response));
+  endtask
+
+  // A write that an AXI reset may cut short.
+  task automatic write_may_drop(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    axi_write_full(address, data, 4'hF, 0, 0, response, completed);
+    if (completed && response != OKAY) fail($sformatf("write to %03h answered %02b, expected OKAY", address, response));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    bit completed;
+    longint taken;
+    longint answered;
+    axi_read_full(address, 0, data, response, completed, taken, answered);
+    if (!completed) fail($sformatf("read of %03h did not complete", address));
+    else if (response != OKAY) fail($sformatf("read of %03h answered %02b, expected OKAY", address, response));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                                 input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("%s reads %08h, expected %08h (mask %08h)", name, data, expected, mask));
+  endtask
+
+  task automatic expect_counters(input int solves, input int frame_errors, input int superseded, input int swaps);
+    if (solves >= 0) expect_register(SOLVES_ADDRESS, '1, solves, "SOLVES");
+    if (frame_errors >= 0) expect_register(FRAME_ERRORS_ADDRESS, '1, frame_errors, "FRAME_ERRORS");
+    if (superseded >= 0) expect_register(SUPERSEDED_ADDRESS, '1, superseded, "SUPERSEDED");
+    if (swaps >= 0) expect_register(SWAPS_ADDRESS, '1, swaps, "SWAPS");
+  endtask
+
+  // Every status register at its reset value, after a core reset.
+  task automatic expect_core_reset_values();
+    expect_register(STATUS_ADDRESS, 32'h1F, 32'h0, "STATUS after a core reset");
+    expect_counters(0, 0, 0, 0);
+    expect_register(STALLS_ADDRESS, '1, 0, "STALLS after a core reset");
+    expect_register(SOLVE_CYCLES_ADDRESS, '1, 0, "SOLVE_CYCLES after a core reset");
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, 0, "SIGMA2 after a core reset");
+  endtask
+
+  task automatic expect_axi_reset_values();
+    expect_register(SCRATCH_ADDRESS, '1, 0, "SCRATCH after an AXI reset");
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, STROBE_WAIT_RESET, "STROBE_WAIT after an AXI reset");
+  endtask
+
+  // CONFIGURATION
+  int lanes;
+  int tone_period;
+
+  task automatic read_config();
+    logic [31:0] data;
+    expect_register(ID_ADDRESS, '1, ID_VALUE, "ID");
+    read_register(CONFIG_ADDRESS, data);
+    lanes = data[3:0];
+    tone_period = data[15:8];
+    if (lanes < 3 || lanes > 5) fail($sformatf("CONFIG gives %0d lanes", lanes));
+    if (lanes > 0 && tone_period != (160 + lanes - 1) / lanes)
+      fail($sformatf("CONFIG gives T = %0d for %0d lanes", tone_period, lanes));
+    if (data[24:16] != TONES) fail($sformatf("CONFIG gives %0d tones", data[24:16]));
+    note($sformatf("CONFIG %08h: %0d lanes, T = %0d", data, lanes, tone_period));
+  endtask
+
+  // SOLVE TRACKING
+  // The poller reads SOLVES, and on a new count fetches that solve's
+  // SOLVE_CYCLES, long before the next solve can complete.
+  int solves_seen;
+  longint solve_cycles [MAX_SENT];
+  longint ready_seen [MAX_SENT];   // earliest read answer that showed the solve done
+  longint not_ready_seen [MAX_SENT]; // latest read start that showed it not yet done
+  bit polling;
+  int poll_gap;                    // core cycles between polls
+
+  task automatic poll_solves();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [1:0] response;
+    bit completed;
+    longint taken;
+    longint answered;
+    while (polling) begin
+      axi_read_full(SOLVES_ADDRESS, 0, data, response, completed, taken, answered);
+      if (completed && data > solves_seen) begin
+        if (data != solves_seen + 1) fail($sformatf("SOLVES jumped from %0d to %0d", solves_seen, data));
+        ready_seen[solves_seen] = answered;
+        read_register(SOLVE_CYCLES_ADDRESS, value);
+        solve_cycles[solves_seen] = value;
+        note($sformatf("solve %0d done, SOLVE_CYCLES %0d", solves_seen, value));
+        solves_seen = data;
+      end else if (completed && solves_seen < MAX_SENT) begin
+        not_ready_seen[solves_seen] = taken;
+      end
+      core_steps(poll_gap);
+    end
+  endtask
+
+  task automatic wait_solves(input int count, input longint limit);
+    longint start = cycle;
+    while (solves_seen < count) begin
+      core_step();
+      if (cycle - start > limit) begin
+        fail($sformatf("only %0d of %0d solves done after %0d cycles", solves_seen, count, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Waits until swap_order[index] is active and every pair has been read.
+  task automatic wait_combiner(input int index, input longint limit);
+    longint start = cycle;
+    while (!(active >= index && (active > index || pairs_covered(index) == PAIRS))) begin
+      core_step();
+      if (cycle - start > limit) begin
+        fail($sformatf("frame %0d (swap %0d) not seen at the combiner after %0d cycles",
+                       index < swap_order.size() ? swap_order[index] : -1, index, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void check_combiner_done();
+    if (active != swap_order.size() - 1)
+      fail($sformatf("%0d of %0d expected frames reached the combiner", active + 1, swap_order.size()));
+    else if (active >= 0 && pairs_covered(active) != PAIRS)
+      fail($sformatf("frame %0d: only %0d of %0d pairs read", swap_order[active], pairs_covered(active), PAIRS));
+  endfunction
+
+  // START AND END
+  task automatic start_run();
+    core_rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    ch_valid = 1'b0;
+    ch_first = 1'b0;
+    ch_last = 1'b0;
+    ch_data = '0;
+    sigma2 = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    failures = 0;
+    channel_gap_percent = 0;
+    channel_sweep = 0;
+    channel_tone_due = 0;
+    channel_garbage = 0;
+    sent_total = 0;
+    channel_stop = 0;
+    write_taken_cycle = -1;
+    read_taken_cycle = -1;
+    solves_seen = 0;
+    polling = 0;
+    poll_gap = 16;
+    lanes = 0;
+    tone_period = 40;
+    for (int i = 0; i < MAX_SENT; i++) begin
+      solve_cycles[i] = -1;
+      ready_seen[i] = -1;
+      not_ready_seen[i] = -1;
+      sent_last_cycle[i] = -1;
+      sent_frame[i] = -1;
+      sent_beats[i] = 0;
+    end
+    load_vectors();
+    if (failures > 0) finish_run();
+
+    // Both resets are held from time 0 at their minimum lengths.
+    core_steps(CORE_RESET_CYCLES);
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    axi_step();
+  endtask
+
+  task automatic finish_run();
+    if (failures > 0) $display("BENCH FAIL %s: %0d checks failed", test_name, failures);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // WATCHDOG
+  longint watchdog_cycles;
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles)) watchdog_cycles = 200000;
+    @(posedge core_clk);
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+    finish_run();
+  end
+
+  // TESTS
+
+  // Port-visible bounds of one solve's last weight write (the cycle in which
+  // it lands, SOLVE_CYCLES after the last beat): a strobe in that cycle or
+  // later swaps the half in and one before it does not, and each poll of
+  // SOLVES answered after or started before the write.
+  function automatic longint check_solve_cycles(input int index, input int swap);
+    longint last_write;
+    longint lower;
+    longint upper;
+    if (solve_cycles[index] < 0) begin
+      fail($sformatf("SOLVE_CYCLES of solve %0d never read", index));
+      return -1;
+    end
+    last_write = sent_last_cycle[index] + solve_cycles[index];
+    upper = swap_strobe[swap];
+    lower = strobe_before(swap_strobe[swap]) + 1;
+    if (ready_seen[index] >= 0 && ready_seen[index] < upper) upper = ready_seen[index];
+    if (not_ready_seen[index] >= 0 && not_ready_seen[index] - 4 > lower) lower = not_ready_seen[index] - 4;
+    if (last_write < lower || last_write > upper)
+      fail($sformatf("solve %0d: SOLVE_CYCLES %0d puts the last write in cycle %0d, the ports bound it to %0d..%0d",
+                     index, solve_cycles[index], last_write, lower, upper));
+    else
+      note($sformatf("solve %0d: last write in cycle %0d, port bounds %0d..%0d", index, last_write, lower, upper));
+    return solve_cycles[index];
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    localparam int FRAMES = 4;
+    longint worst;
+    longint value;
+    read_config();
+    for (int i = 0; i < FRAMES; i++) begin
+      need_frame(typical_frame[i]);
+      swap_order.push_back(typical_frame[i]);
+    end
+    reading = 1;
+    strobe_every(256, cycle + 100);
+    polling = 1;
+    poll_gap = 32;
+    fork
+      poll_solves();
+      begin
+        for (int i = 0; i < FRAMES; i++) send_frame(typical_frame[i]);
+        wait_solves(FRAMES, 2 * SOLVE_LIMIT);
+        wait_combiner(FRAMES - 1, 2000);
+        polling = 0;
+      end
+    join
+    check_combiner_done();
+    expect_counters(FRAMES, 0, 0, FRAMES);
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(typical_frame[FRAMES - 1]), "SIGMA2");
+    expect_register(STATUS_ADDRESS, 32'h1F, {FRAMES % 2 == 1, 1'b1}, "STATUS at the end");
+
+    worst = 0;
+    for (int i = 0; i < FRAMES; i++) begin
+      value = check_solve_cycles(i, i);
+      if (value > worst) worst = value;
+    end
+    $display("FIGURE solve_cycles %0d", worst);
+    if (worst > SOLVE_LIMIT) fail($sformatf("solve_cycles %0d over the limit of %0d", worst, SOLVE_LIMIT));
+  endtask
+
+  // REGISTER MAP
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] config_value;
+    logic [31:0] scratch;
+    logic [31:0] update;
+    logic [1:0] response;
+    logic [1:0] read_response;
+    bit completed;
+    bit read_completed;
+    longint taken;
+    longint answered;
+    int met;
+    logic [11:0] read_only [10] = '{ID_ADDRESS, CONFIG_ADDRESS, STATUS_ADDRESS, SOLVES_ADDRESS,
+                                    FRAME_ERRORS_ADDRESS, SUPERSEDED_ADDRESS, SWAPS_ADDRESS,
+                                    STALLS_ADDRESS, SOLVE_CYCLES_ADDRESS, SIGMA2_ADDRESS};
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h038, 12'h03C, 12'h040, 12'h100, 12'h42C, 12'h800, 12'hFFC};
+
+    read_config();
+    read_register(CONFIG_ADDRESS, config_value);
+    expect_core_reset_values();
+    expect_axi_reset_values();
+
+    // read-only registers ignore writes
+    foreach (read_only[i]) write_register(read_only[i], 32'hFFFFFFFF);
+    expect_register(ID_ADDRESS, '1, ID_VALUE, "ID after a write");
+    expect_register(CONFIG_ADDRESS, '1, config_value, "CONFIG after a write");
+    expect_core_reset_values();
+
+    // SCRATCH byte strobes
+    scratch = 32'h01234567;
+    write_register(SCRATCH_ADDRESS, scratch);
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH");
+    for (int k = 0; k < 4; k++) begin
+      axi_write_full(SCRATCH_ADDRESS, 32'hFFFFFFFF ^ (32'h5A << (8 * k)), 4'(1 << k), 0, 0, response, completed);
+      if (!completed || response != OKAY) fail("SCRATCH write with one byte strobe not answered OKAY");
+      scratch[8 * k +: 8] = 8'hFF ^ 8'h5A;
+      expect_register(SCRATCH_ADDRESS, '1, scratch, $sformatf("SCRATCH after a write of byte %0d", k));
+    end
+    axi_write_full(SCRATCH_ADDRESS, 32'h0, 4'h0, 0, 0, response, completed);
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after a write with no byte strobe");
+    axi_write_full(SCRATCH_ADDRESS, 32'h3C3C3C3C, 4'b1010, 0, 0, response, completed);
+    scratch = {8'h3C, scratch[23:16], 8'h3C, scratch[7:0]};
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after a write of bytes 1 and 3");
+
+    // address and data in either order, and slow response ready
+    for (int order = 0; order < 3; order++) begin
+      scratch = 32'hA0000000 + order;
+      axi_write_full(SCRATCH_ADDRESS, scratch, 4'hF, order, order, response, completed);
+      if (!completed || response != OKAY) fail($sformatf("SCRATCH write in order %0d failed", order));
+      axi_read_full(SCRATCH_ADDRESS, 3 - order, data, response, completed, taken, answered);
+      if (!completed || response != OKAY || data != scratch)
+        fail($sformatf("SCRATCH reads %08h after a write in order %0d, expected %08h", data, order, scratch));
+    end
+
+    // STROBE_WAIT
+    write_register(STROBE_WAIT_ADDRESS, 32'h00001234);
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'h1234, "STROBE_WAIT");
+    axi_write_full(STROBE_WAIT_ADDRESS, 32'hFFFFAB00, 4'b0010, 0, 0, response, completed);
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'hAB34, "STROBE_WAIT after a write of byte 1");
+    axi_write_full(STROBE_WAIT_ADDRESS, 32'hFFFFFFFF, 4'b1100, 0, 0, response, completed);
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'hAB34, "STROBE_WAIT after a write of bytes 2 and 3");
+    write_register(STROBE_WAIT_ADDRESS, STROBE_WAIT_RESET);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      axi_read_full(unmapped[i], 0, data, response, completed, taken, answered);
+      if (!completed || response != SLVERR || data != 0)
+        fail($sformatf("read of unmapped %03h gave %08h with %02b, expected 0 with SLVERR", unmapped[i], data, response));
+      axi_write_full(unmapped[i], 32'hFFFFFFFF, 4'hF, i % 3, 0, response, completed);
+      if (!completed || response != SLVERR)
+        fail($sformatf("write to unmapped %03h answered %02b, expected SLVERR", unmapped[i], response));
+    end
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after writes to unmapped addresses");
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, STROBE_WAIT_RESET, "STROBE_WAIT after writes to unmapped addresses");
+    expect_core_reset_values();
+
+    // a read and a write of SCRATCH taken in one axi cycle
+    met = 0;
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      update = 32'h11110000 + attempt;
+      fork
+        axi_write_full(SCRATCH_ADDRESS, update, 4'hF, 0, 0, response, completed);
+        begin
+          if (attempt % 2 == 1) axi_step();
+          axi_read_full(SCRATCH_ADDRESS, 0, data, read_response, read_completed, taken, answered);
+        end
+      join
+      if (write_taken_cycle == read_taken_cycle) begin
+        met++;
+        if (data != scratch)
+          fail($sformatf("read taken with a write of SCRATCH returned %08h, expected the old %08h", data, scratch));
+      end
+      scratch = update;
+    end
+    if (met == 0) fail("a read and a write of SCRATCH were never taken in one axi cycle");
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after the read and write races");
+
+    // frame state and errors over AXI
+    need_frame(typical_frame[0]);
+    need_frame(typical_frame[1]);
+    send_frame_beats(typical_frame[0], 100, 0, -1);
+    core_steps(8);
+    expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'(1 << IN_FRAME_BIT), "STATUS in_frame inside a frame");
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(typical_frame[0]), "SIGMA2 inside a frame");
+    send_frame_beats(typical_frame[0], 20, -1, 119, 100);
+    core_steps(8);
+    expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'h0, "STATUS in_frame after a short frame");
+    for (int k = 0; k < 2; k++) send_frame_beats(typical_frame[1], 8, 0, 7);
+    core_steps(8);
+    expect_counters(0, 3, 0, 0);
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(typical_frame[1]), "SIGMA2 after the last frame");
+
+    // COUNTER_CLEAR
+    expect_register(COUNTER_CLEAR_ADDRESS, '1, 0, "COUNTER_CLEAR");
+    for (int k = 0; k < 5; k++) begin
+      if (k == 1) continue;
+      write_register(COUNTER_CLEAR_ADDRESS, 32'(1 << k));
+      expect_counters(0, 3, 0, 0);
+    end
+    write_register(COUNTER_CLEAR_ADDRESS, 32'h2);
+    expect_counters(0, 0, 0, 0);
+    expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after COUNTER_CLEAR");
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    logic [31:0] data;
+    frame_a = typical_frame[0];
+    frame_b = typical_frame[1];
+    frame_c = typical_frame[2];
+    need_frame(frame_a);
+    need_frame(frame_b);
+    need_frame(frame_c);
+    read_config();
+    channel_garbage = 1;
+    write_register(SCRATCH_ADDRESS, 32'hC0DE0001);
+    write_register(STROBE_WAIT_ADDRESS, 32'h00000800);
+    swap_order.push_back(frame_a);
+    swap_order.push_back(frame_c);
+    reading = 1;
+    strobe_every(256, cycle + 50);
+
+    // A solved and swapped in
+    send_frame(frame_a);
+    wait_combiner(0, 2 * SOLVE_LIMIT);
+
+    // reset with every unit idle, then an AXI read in its first cycle
+    reading = 0;
+    strobe_every(0, -1);
+    core_steps(40);
+    drive_core_reset(CORE_RESET_CYCLES);
+    expect_core_reset_values();
+    expect_register(SCRATCH_ADDRESS, '1, 32'hC0DE0001, "SCRATCH after a core reset");
+    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'h0800, "STROBE_WAIT after a core reset");
+    reading = 1;
+    strobe_every(256, cycle + 20);
+    core_steps(1200);
+
+    // reset at beat 602 of B with an AXI write in flight; C follows at once
+    fork
+      send_frame(frame_b);
+      begin
+        while (!(sent_beats[sent_total - 1] >= 602 && sent_frame[sent_total - 1] == frame_b)) core_step();
+        channel_stop = 1;
+        fork
+          write_register(SCRATCH_ADDRESS, 32'hC0DE0002);
+        join_none
+        drive_core_reset(CORE_RESET_CYCLES);
+        channel_stop = 0;
+      end
+    join
+    fork
+      send_frame(frame_c);
+      begin
+        read_register(STATUS_ADDRESS, data);
+        if (data[2:0] != 0) fail($sformatf("STATUS %08h in the first cycle after a core reset", data));
+        expect_counters(0, 0, 0, 0);
+        expect_register(STALLS_ADDRESS, '1, 0, "STALLS after a core reset");
+        expect_register(SOLVE_CYCLES_ADDRESS, '1, 0, "SOLVE_CYCLES after a core reset");
+        expect_register(SCRATCH_ADDRESS, '1, 32'hC0DE0002, "SCRATCH written across a core reset");
+      end
+    join
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(frame_c), "SIGMA2 of the frame after the reset");
+    wait_combiner(1, 2 * SOLVE_LIMIT);
+    check_combiner_done();
+    expect_counters(1, 0, 0, 1);
+  endtask
+
+  // AXI RESET
+  task automatic test_reset_axi();
+    int frame_a;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit completed;
+    longint taken;
+    longint answered;
+    frame_a = typical_frame[1];
+    need_frame(frame_a);
+    read_config();
+    write_register(SCRATCH_ADDRESS, 32'h5EED0001);
+    write_register(STROBE_WAIT_ADDRESS, 32'h00000300);
+    swap_order.push_back(frame_a);
+    reading = 1;
+    strobe_every(256, cycle + 30);
+    send_frame(frame_a);
+
+    // in each axi cycle of a write and of a read, while the core solves
+    for (int offset = 0; offset < 6; offset++) begin
+      write_register(SCRATCH_ADDRESS, 32'h5EED0100 + offset);
+      fork
+        axi_write_full(SCRATCH_ADDRESS, 32'h5EED0200 + offset, 4'hF, offset % 3, offset % 2, response, completed);
+        axi_read_full(SOLVES_ADDRESS, offset % 2, data, response, completed, taken, answered);
+        begin
+          repeat (offset) axi_step();
+          drive_axi_reset(AXI_RESET_CYCLES);
+        end
+      join
+      axi_read_full(SCRATCH_ADDRESS, 0, data, response, completed, taken, answered);
+      if (!completed || response != OKAY || data != 0)
+        fail($sformatf("SCRATCH read in the first cycle after an AXI reset gave %08h, %02b", data, response));
+      expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, STROBE_WAIT_RESET, "STROBE_WAIT after an AXI reset");
+      write_register(STROBE_WAIT_ADDRESS, 32'h00000300);
+    end
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(frame_a), "SIGMA2 across AXI resets");
+    expect_counters(0, 0, 0, 0);
+
+    // a longer reset while the combiner reads valid weights
+    wait_combiner(0, 2 * SOLVE_LIMIT);
+    fork
+      write_may_drop(SCRATCH_ADDRESS, 32'h5EED0300);
+    join_none
+    core_steps(3);
+    drive_axi_reset(3 * AXI_RESET_CYCLES);
+    write_register(SCRATCH_ADDRESS, 32'h5EED0400);
+    expect_register(SCRATCH_ADDRESS, '1, 32'h5EED0400, "SCRATCH");
+    core_steps(400);
+    check_combiner_done();
+    expect_counters(1, 0, 0, 1);
+  endtask
+
+  // BOTH RESETS FROM A RANDOM START
+  task automatic test_reset_both();
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    logic [31:0] data;
+    frame_a = typical_frame[2];
+    frame_b = typical_frame[3];
+    frame_c = typical_frame[0];
+    need_frame(frame_a);
+    need_frame(frame_b);
+    need_frame(frame_c);
+    read_config();
+    expect_core_reset_values();
+    expect_axi_reset_values();
+    channel_garbage = 1;
+    swap_order.push_back(frame_a);
+    swap_order.push_back(frame_c);
+    reading = 1;
+    read_gap_percent = 10;
+    strobe_every(256, cycle + 77);
+    send_frame(frame_a);
+    wait_combiner(0, 2 * SOLVE_LIMIT);
+
+    // both at their minimum length at beat 700 of B; B's other beats are dropped
+    write_register(SCRATCH_ADDRESS, 32'hB0B00001);
+    fork
+      send_frame(frame_b);
+      begin
+        while (!(sent_beats[sent_total - 1] >= 700 && sent_frame[sent_total - 1] == frame_b)) core_step();
+        fork
+          write_may_drop(STROBE_WAIT_ADDRESS, 32'h00000500);
+        join_none
+        drive_both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+        read_register(ID_ADDRESS, data);
+        if (data != ID_VALUE) fail("ID read in the first cycle after both resets");
+        expect_core_reset_values();
+        expect_axi_reset_values();
+      end
+    join
+    expect_core_reset_values();
+    send_frame(frame_c);
+    wait_combiner(1, 2 * SOLVE_LIMIT);
+    check_combiner_done();
+    expect_counters(1, 0, 0, 1);
+  endtask
+
+  // RESETS ACROSS AXI TRANSFERS
+  // A core reset, an AXI reset or both fall in each core cycle of a write
+  // and of a read; the pins move on core edges between the axi edges too.
+  task automatic test_reset_transfer();
+    logic [31:0] data;
+    logic [31:0] scratch;
+    logic [1:0] response;
+    bit completed;
+    bit read_completed;
+    longint taken;
+    longint answered;
+    read_config();
+    scratch = 32'h0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 12; offset++) begin
+        axi_step();
+        fork
+          begin
+            axi_write_full(SCRATCH_ADDRESS, 32'h7A000000 + 256 * kind + offset, 4'hF, offset % 3, 0,
+                           response, completed);
+            axi_read_full(SIGMA2_ADDRESS, 0, data, response, read_completed, taken, answered);
+          end
+          begin
+            core_steps(offset);
+            if (kind != 1) core_rst_n = 1'b0;
+            if (kind != 0) axi_rst_n = 1'b0;
+            core_steps(CORE_RESET_CYCLES);
+            core_rst_n = 1'b1;
+            axi_rst_n = 1'b1;
+          end
+        join
+        if (kind == 0) begin
+          if (!completed || response != OKAY) fail($sformatf("write across a core reset at offset %0d lost", offset));
+          scratch = 32'h7A000000 + offset;
+        end else begin
+          scratch = 32'h0;
+        end
+        axi_read_full(SCRATCH_ADDRESS, 0, data, response, read_completed, taken, answered);
+        if (!read_completed || response != OKAY || data != scratch)
+          fail($sformatf("SCRATCH %08h after reset kind %0d at offset %0d, expected %08h", data, kind, offset, scratch));
+        expect_register(SOLVES_ADDRESS, '1, 0, "SOLVES after the reset");
+        expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, STROBE_WAIT_RESET, "STROBE_WAIT");
+      end
+    end
+
+    // core reset in each cycle of a STROBE_WAIT write, which the core uses
+    for (int offset = 0; offset < 8; offset++) begin
+      axi_step();
+      fork
+        write_register(STROBE_WAIT_ADDRESS, 32'h00000100 + offset);
+        begin
+          core_steps(offset);
+          core_rst_n = 1'b0;
+          core_steps(CORE_RESET_CYCLES);
+          core_rst_n = 1'b1;
+        end
+      join
+      expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'h0100 + offset, "STROBE_WAIT written across a core reset");
+    end
+    expect_core_reset_values();
+  endtask
+
+  // FRAME ERRORS: SHORT FRAMES
+  task automatic test_frame_short();
+    int bad_a;
+    int bad_b;
+    int good_a;
+    int good_b;
+    logic [31:0] data;
+    bad_a = typical_frame[0];
+    good_a = typical_frame[1];
+    bad_b = typical_frame[2];
+    good_b = typical_frame[3];
+    need_frame(bad_a);
+    need_frame(good_a);
+    need_frame(bad_b);
+    need_frame(good_b);
+    read_config();
+    channel_garbage = 1;
+    swap_order.push_back(good_a);
+    swap_order.push_back(good_b);
+    reading = 1;
+    read_gap_percent = 25;
+    read_random_order = 1;
+    strobe_every(256, cycle + 10);
+
+    // ch_last at the end of tone 150, a few stray beats, then a good frame
+    send_frame_beats(bad_a, 604, 0, 603);
+    send_frame_beats(bad_a, 6, -1, -1, 604);
+    core_steps(4);
+    expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'h0, "STATUS in_frame after a short frame");
+    expect_register(FRAME_ERRORS_ADDRESS, '1, 1, "FRAME_ERRORS after a short frame");
+
+    // the good frame starts slowly, so lanes start off the dispatch grid
+    channel_gap_percent = 93;
+    fork
+      send_frame(good_a);
+      begin
+        while (!(sent_beats[sent_total - 1] >= 160 && sent_frame[sent_total - 1] == good_a)) core_step();
+        channel_gap_percent = 0;
+      end
+    join
+
+    // Short frames back to back behind the running solve, so the port is
+    // blocked when each error comes: ch_last in the middle of tone 150, then
+    // just after the last beat of tones 150, 151 and 152, with the skid
+    // entries at a different phase each time.
+    send_frame_beats(bad_b, 603, 0, 602);
+    send_frame_beats(bad_b, 24, -1, -1, 603);
+    send_frame_beats(bad_b, 605, 0, 604);
+    send_frame_beats(bad_a, 610, 0, 609);
+    send_frame_beats(bad_b, 614, 0, 613);
+    send_frame(good_b);
+    wait_combiner(1, 3 * SOLVE_LIMIT);
+    core_steps(200);
+    check_combiner_done();
+    expect_counters(2, 5, 0, -1);
+    read_register(STALLS_ADDRESS, data);
+    note($sformatf("STALLS %0d", data));
+    if (data == 0) fail("STALLS is 0 after lanes started off the grid");
+  endtask
+
+  // FRAME ERRORS: LONG FRAME AND A FIRST BEAT INSIDE A FRAME
+  task automatic test_frame_long();
+    int bad_a;
+    int bad_b;
+    int good_a;
+    int good_b;
+    logic [31:0] data;
+    bad_a = typical_frame[3];
+    good_a = typical_frame[0];
+    bad_b = typical_frame[1];
+    good_b = typical_frame[2];
+    need_frame(bad_a);
+    need_frame(good_a);
+    need_frame(bad_b);
+    need_frame(good_b);
+    read_config();
+    channel_garbage = 1;
+    swap_order.push_back(good_a);
+    swap_order.push_back(good_b);
+    reading = 1;
+    read_gap_percent = 5;
+    strobe_every(256, cycle + 10);
+
+    // 1,420 beats, ch_last on the last: closed at beat 1,407, the rest dropped
+    send_frame_beats(bad_a, BEATS + 12, 0, BEATS + 11);
+    core_steps(4);
+    expect_register(FRAME_ERRORS_ADDRESS, '1, 1, "FRAME_ERRORS after a long frame");
+    expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'h0, "STATUS in_frame after a long frame");
+
+    // ch_first with ch_last on one beat, inside a frame and outside one
+    send_frame_beats(bad_b, 300, 0, -1);
+    send_frame_beats(bad_b, 1, 300, 300, 300);
+    send_frame_beats(bad_b, 1, 0, 0);
+    core_steps(4);
+    expect_register(FRAME_ERRORS_ADDRESS, '1, 4, "FRAME_ERRORS after beats with ch_first and ch_last");
+    expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'h0, "STATUS in_frame after a beat with ch_first and ch_last");
+
+    // Each tone arrives T plus 0 to 46 cycles after the one before, so each
+    // start is that late against the grid, and lanes meet at the rsqrt unit.
+    channel_sweep = 46;
+    send_frame(good_a);
+    channel_sweep = 0;
+    read_register(STALLS_ADDRESS, data);
+    note($sformatf("STALLS %0d", data));
+    if (data == 0) fail("STALLS is 0 after lanes started off the grid");
+
+    // ch_first at beat 700 of a frame starts the next good frame
+    send_frame_beats(bad_b, 700, 0, -1);
+    send_frame(good_b);
+    core_steps(4);
+    expect_register(FRAME_ERRORS_ADDRESS, '1, 5, "FRAME_ERRORS after ch_first inside a frame");
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(good_b), "SIGMA2 of the frame begun inside another");
+    wait_combiner(1, 3 * SOLVE_LIMIT);
+    core_steps(200);
+    check_combiner_done();
+    expect_counters(2, 5, 0, -1);
+  endtask
+
+  // STROBES WITHHELD
+  // The last write of a solve lands in cycle w = last beat + SOLVE_CYCLES.
+  // Once STROBE_WAIT cycles have passed, a newer solve's first write can be
+  // granted in cycle w + 1 + STROBE_WAIT. sym_strobe is registered, so a
+  // strobe one cycle before that grant meets it and wins, and a strobe in
+  // the grant cycle comes too late. A and B finish with no strobe: B
+  // supersedes A and the late strobe finds no ready half, then the winning
+  // strobe swaps B in ahead of C's first write. Strobes in every cycle then
+  // swap C in at its last write.
+  task automatic test_strobe_withheld();
+    int frame_error;
+    int frame_a;
+    int frame_b;
+    int frame_c;
+    longint last_write;
+    longint first_write;
+    int short_wait;
+    frame_error = typical_frame[3];
+    frame_a = typical_frame[0];
+    frame_b = typical_frame[1];
+    frame_c = typical_frame[2];
+    need_frame(frame_a);
+    need_frame(frame_b);
+    need_frame(frame_c);
+    read_config();
+    swap_order.push_back(frame_b);
+    swap_order.push_back(frame_c);
+    reading = 1;
+    polling = 1;
+    poll_gap = 2;
+    short_wait = 300;
+    fork
+      poll_solves();
+      begin
+        send_frame_beats(frame_error, 40, 0, 39);
+        send_frame(frame_a);
+        send_frame(frame_b);
+        send_frame(frame_c);
+      end
+      begin
+        wait_solves(1, 2 * SOLVE_LIMIT);
+        last_write = sent_last_cycle[1] + solve_cycles[0];
+        first_write = last_write + 1 + STROBE_WAIT_RESET;
+        note($sformatf("A: last write in cycle %0d, B may write from cycle %0d", last_write, first_write));
+        strobe_at(first_write);
+        expect_register(STATUS_ADDRESS, 32'hF, 32'(1 << SHADOW_READY_BIT | 1 << SOLVE_ACTIVE_BIT),
+                        "STATUS while A waits for a strobe");
+        wait_until_cycle(first_write + 20);
+        write_register(STROBE_WAIT_ADDRESS, short_wait);
+        expect_counters(1, 1, 1, 0);
+        expect_register(STATUS_ADDRESS, 32'h7, 32'h0, "STATUS after A was superseded");
+
+        wait_solves(2, 2 * SOLVE_LIMIT);
+        last_write = sent_last_cycle[2] + solve_cycles[1];
+        first_write = last_write + 1 + short_wait;
+        note($sformatf("B: last write in cycle %0d, C may write from cycle %0d", last_write, first_write));
+        strobe_at(first_write - 1);
+        wait_until_cycle(first_write + 20);
+        expect_counters(2, 1, 1, 1);
+        if (active != 0 || swap_strobe[0] != first_write - 1)
+          fail($sformatf("B not swapped in by the strobe of cycle %0d", first_write - 1));
+        expect_register(STATUS_ADDRESS, 32'hF, 32'(1 << WEIGHTS_VALID_BIT | 1 << ACTIVE_HALF_BIT | 1 << SOLVE_ACTIVE_BIT),
+                        "STATUS after B was swapped in");
+        core_steps(200);
+        strobe_always = 1;
+        wait_solves(3, 2 * SOLVE_LIMIT);
+        wait_combiner(1, 2000);
+        strobe_always = 0;
+        polling = 0;
+      end
+    join
+    last_write = sent_last_cycle[3] + solve_cycles[2];
+    if (swap_strobe[1] != last_write)
+      fail($sformatf("with a strobe in every cycle C was swapped in by the strobe of cycle %0d; SOLVE_CYCLES puts its last write in cycle %0d",
+                     swap_strobe[1], last_write));
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("solve_cycles %0d", solve_cycles[i]));
+      if (solve_cycles[i] > SOLVE_LIMIT) fail($sformatf("solve %0d took %0d cycles", i, solve_cycles[i]));
+    end
+    check_combiner_done();
+    expect_counters(3, 1, 1, 2);
+
+    // COUNTER_CLEAR, one counter at a time
+    begin
+      logic [31:0] previous [5];
+      logic [31:0] data;
+      logic [11:0] counter [5] = '{SOLVES_ADDRESS, FRAME_ERRORS_ADDRESS, SUPERSEDED_ADDRESS, SWAPS_ADDRESS,
+                                   STALLS_ADDRESS};
+      logic [31:0] solve_cycles_value;
+      reading = 0;
+      core_steps(20);
+      for (int k = 0; k < 5; k++) read_register(counter[k], previous[k]);
+      read_register(SOLVE_CYCLES_ADDRESS, solve_cycles_value);
+      for (int k = 0; k < 5; k++)
+        if (previous[k] == 0) fail($sformatf("counter %0d is 0 before COUNTER_CLEAR, so its clear goes untested", k));
+      for (int k = 0; k < 5; k++) begin
+        write_register(COUNTER_CLEAR_ADDRESS, 32'(1 << k));
+        previous[k] = 0;
+        for (int j = 0; j < 5; j++) begin
+          read_register(counter[j], data);
+          if (data != previous[j])
+            fail($sformatf("counter %0d reads %0d after clearing counter %0d, expected %0d", j, data, k, previous[j]));
+        end
+      end
+      expect_register(SOLVE_CYCLES_ADDRESS, '1, solve_cycles_value, "SOLVE_CYCLES after COUNTER_CLEAR");
+    end
+  endtask
+
+  // STROBE LOCKED TO THE SOLVE PERIOD
+  // Strobes come once per solve period, a little after each solve's end, so
+  // a newer solve's first write would land before them unless it is held.
+  task automatic test_strobe_locked();
+    localparam int FRAMES = 3;
+    read_config();
+    for (int i = 0; i < FRAMES; i++) begin
+      need_frame(typical_frame[(i + 1) % TYPICAL_FRAMES]);
+      swap_order.push_back(typical_frame[(i + 1) % TYPICAL_FRAMES]);
+    end
+    write_register(STROBE_WAIT_ADDRESS, 32'h0000FFFF);
+    reading = 1;
+    polling = 1;
+    poll_gap = 8;
+    fork
+      poll_solves();
+      begin
+        for (int i = 0; i < FRAMES; i++) send_frame(typical_frame[(i + 1) % TYPICAL_FRAMES]);
+      end
+      begin
+        wait_solves(1, 2 * SOLVE_LIMIT);
+        strobe_every(TONES * tone_period, ready_seen[0] + 100);
+        wait_combiner(FRAMES - 1, 3 * SOLVE_LIMIT);
+        polling = 0;
+      end
+    join
+    for (int i = 0; i < FRAMES; i++) note($sformatf("solve_cycles %0d", solve_cycles[i]));
+    check_combiner_done();
+    expect_counters(FRAMES, 0, 0, FRAMES);
+  endtask
+
+  // SIGMA2 = 0 AND EXTREME CHANNELS
+  task automatic test_extremes();
+    read_config();
+    for (int i = 0; i < EXTREME_FRAMES; i++) begin
+      need_frame(extreme_frame[i]);
+      swap_order.push_back(extreme_frame[i]);
+    end
+    reading = 1;
+    strobe_every(256, cycle + 100);
+    for (int i = 0; i < EXTREME_FRAMES; i++) send_frame(extreme_frame[i]);
+    wait_combiner(EXTREME_FRAMES - 1, 2 * SOLVE_LIMIT);
+    check_combiner_done();
+    expect_counters(EXTREME_FRAMES, 0, 0, EXTREME_FRAMES);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "registers": test_registers();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_both": test_reset_both();
+      "reset_transfer": test_reset_transfer();
+      "frame_short": test_frame_short();
+      "frame_long": test_frame_long();
+      "strobe_withheld": test_strobe_withheld();
+      "strobe_locked": test_strobe_locked();
+      "extremes": test_extremes();
+      default: fail({"unknown test '", test_name, "'"});
+    endcase
+    note({"end of run ", test_name});
+    finish_run();
+  end
+
+endmodule
