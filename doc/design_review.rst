@@ -1,0 +1,174 @@
+mmse_solver design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it, working
+concrete cases through it. Rows R1 to R8 are the faults of that review, and rows S1
+to S5 those of a second review of the revised plan. Rows L1 to L3 are faults found
+later, while the units were built. Each fault was shown with a failing case and
+fixed in the plan or the design. Testbench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A register behind a closed clock gate misses a synchronous reset. A counter
+       whose gate opens only on an event keeps its value through a reset, and after
+       power-up a read-pipeline valid bit can be random, so comb_valid rises early
+       with garbage.
+     - high
+     - Every unit gate is forced open by its domain's registered reset, and the
+       minimum reset length counts the gate latch's low phase.
+     - +test=reset_core (reset with every unit idle, then every status register
+       read and comb_valid watched), +test=reset_both with
+       +verilator+rand+reset+2 (random start state). The
+       four-state (Icarus) run of the netlist has not been made yet.
+   * - R2
+     - A core reset in mid-frame (beat 602) or a short frame leaves tone 150 with
+       two of its four beats. The solve waits for it, the next frame's beat for
+       that tone waits for the solve, and ch_ready stays low.
+     - high
+     - ch_first marks beat 0. After a core reset beats are dropped until ch_first.
+       A frame error abandons the solve, releases its tones and drops beats until
+       the next ch_first.
+     - +test=reset_core (reset at beat 602, then a good frame),
+       +test=frame_short, +test=frame_long, each followed by good frames whose
+       weights are compared with the model
+   * - R3
+     - After a core reset alone the bank select resets while the combiner keeps
+       reading, so a part-written half becomes active with comb_valid high, and the
+       next solve overwrites the only complete half.
+     - medium
+     - A weights-valid bit, cleared by a core reset and set by the first swap
+       after it, holds comb_valid low. A core reset discards both halves.
+     - +test=reset_core, +test=reset_both (reads through the reset until the
+       first swap, comb_valid and data checked)
+   * - R4
+     - During a core reset alone the AXI port accepts a read of a core counter and
+       a write that clears it, and the write is lost. A toggle-coded event gives a
+       false event after a reset of one side.
+     - medium
+     - The AXI ready outputs are low while either domain is in reset. No toggle
+       crosses between the domains.
+     - +test=reset_core (AXI write in flight at the reset), +test=reset_axi,
+       +test=reset_transfer
+   * - R5
+     - With back-to-back frames a second solve starts while the first still
+       dispatches, so a single σ² register is overwritten mid-solve, and a third
+       frame overwrites tone 0 of the second before it is read.
+     - medium
+     - A full bit per tone gates both the beat write and the dispatch. σ² is kept
+       per solve (two entries) and handed to the lane with each tone.
+     - +test=workload (four frames back to back, each with its own σ², every read
+       compared with the model)
+   * - R6
+     - A finished half waiting for a strobe blocks the next solve's first write.
+       If strobes pause for more than about 3.4 µs at three lanes the 24 µs limit
+       is missed, and with no strobe the channel port stalls.
+     - medium
+     - A newer solve may overwrite a ready half that has not been swapped in, and
+       SUPERSEDED counts it. A strobe in the same cycle wins. S1 bounds when the
+       overwrite may start.
+     - +test=strobe_withheld (strobes withheld over two solves, SUPERSEDED,
+       solve_cycles 20,115 against 20,400)
+   * - R7
+     - With the capture registers at the die edge the farthest clock sink is about
+       440 µm from the clock ports, through three trunk segments and two gates:
+       295 to 328 ps before the root stage, against the 350 ps insertion cap.
+     - medium
+     - Capture registers at the band end of each pair's channel, no bank gate in
+       the read pipeline, clock ports at the middle of the north edge, and an
+       insertion budget per segment (305 ps at SS with the grade).
+     - The insertion and skew report after the clock tree and after routing. Not
+       run yet, since the flow has no clock tree stage yet.
+   * - R8
+     - The east edge was counted as 1,033 pins, and it has 1,034. The stage budget
+       assumed 80 ps of clock to output and setup, and a scan flop takes about
+       116 ps.
+     - minor
+     - Counts corrected and the stage budget recomputed. The second MAC stage
+       keeps carry-save form ahead of one 40-bit adder, and the rsqrt latency is
+       held to 16 cycles or less so that a tone fits 160 cycles.
+     - The floorplan check in CI (scripts/check_floorplan.tcl, pin sides) and
+       model/check_schedule.py (w_req in cycle 148, hand-off 4 cycles). Placed
+       timing at SS (``make placed-timing``) has not been recorded yet.
+   * - S1
+     - Back-to-back frames with a strobe phase-locked to the solve period: each
+       newer solve overwrites the ready half just before the strobe, so a
+       finished half is never swapped in.
+     - high
+     - A ready half holds the next solve's writes until a strobe swaps it or
+       STROBE_WAIT cycles pass.
+     - +test=strobe_locked
+   * - S2
+     - The aging derate and the OCV derate replace each other when they are set
+       separately on one scope, so timing at SS misses one of them.
+     - high
+     - The grade sets one combined late cell derate of 1.113 (1.166 on the SRAM),
+       last.
+     - scripts/aged_timing.tcl on the placed database (``make aged-timing``),
+       later on the final layout. Neither has been run yet, since the flow has
+       not reached detailed placement.
+   * - S3
+     - A read in flight at the first swap after a reset returned stale data from
+       the old half with comb_valid high.
+     - medium
+     - Weights-valid is sampled with the address and carried down the read
+       pipeline.
+     - +test=reset_core, +test=reset_both and +test=workload (reads every cycle
+       across the first swap after a reset, each read compared with the expected
+       frame). A copy that takes weights-valid at the macro access fails all
+       three.
+   * - S4
+     - Frame recovery was ambiguous for an early ch_first and for a missing
+       ch_last.
+     - medium
+     - An early ch_first ends the bad frame and is beat 0 of a new one. Beat
+       1,407 without ch_last is an error that closes the frame.
+     - +test=frame_long (ch_first at beat 700 starts a good frame, a 1,420-beat
+       frame is closed at beat 1,407), +test=frame_short for an early ch_last
+   * - S5
+     - The AXI port could accept a transfer while the core was entering reset.
+     - medium
+     - core_rst_n passes an axi_clk flop before any use, and the AXI ready outputs
+       are gated by it.
+     - +test=reset_transfer
+   * - L1
+     - Found while building the sequencer. When writes pile up behind a hold, the
+       first tones of a newer solve can land in the half that the older solve is
+       still filling, which is then swapped in with tones of both.
+     - high
+     - A newer solve's writes wait while the older solve is still writing.
+     - No testbench run. A copy without the rule passes every run at three and
+       at four lanes. The infrastructure's smoke simulation, which is not part of
+       the repository, fails without it.
+   * - L2
+     - With 13 fraction bits in G and L, weak columns lose precision. An early
+       float study of the formats gave a 99th percentile error of −27.5 dB at
+       σ² = 2^−10 and −33.6 dB at 2^−8.
+     - medium
+     - The lane scales each column by a power of two chosen from the Gram
+       diagonal, and undoes it at the port.
+     - model/accuracy.py (99th percentile −57.9 dB, limit −50 dB), frame 03 of
+       the frame set (every column scale) in +test=workload
+   * - L3
+     - The first synthesis at four lanes gave 109,553 cells against the ceiling
+       of 100,000.
+     - medium
+     - LANES = 3, which gives 85,157 cells and solve_cycles 19,347 against
+       20,400.
+     - ``make synth`` (synth_stat.txt) and +test=workload
+
+Cases that were worked and held include a read in flight across a swap, two strobes
+in a row, the 2:1 edge pairings, shift mode with lockup latches, the write and read
+mapping of both stores, the 136-MAC count, macro area, row widths, pin escape and
+the combiner's read path.
+
+L1 stays a listed miss until a testbench run covers it. The testbench also does not
+reach the drop of a waiting beat of an errored frame that sits one cycle behind a
+lane read in the skid ring.
