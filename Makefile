@@ -1,0 +1,77 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS := 4
+BUILD := build/flow
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/mmse_solver/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+
+RTL := $(wildcard rtl/*.sv)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc grade/long_life.tcl
+READ := flow/libraries.tcl
+TIMED := $(READ) flow/read_constraints.tcl flow/check_constraints.tcl $(CONSTRAINTS)
+
+.PHONY: synth netlist floorplan macros pins grid scan global-place place placed-timing aged-timing check-floorplan \
+	check-floorplan-faults ci clean
+
+# SYNTHESIS
+synth: $(BUILD)/1_synth.v
+$(BUILD)/1_synth.v: $(RTL) flow/config.mk flow/synth.tcl
+	rm -rf $(BUILD)/orfs
+	mkdir -p $(LOGS) $(REPORTS)
+	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
+	cp $(BUILD)/orfs/logs/asap7/mmse_solver/base/1_2_yosys.log $(LOGS)/1_yosys.log
+	cp $(BUILD)/orfs/reports/asap7/mmse_solver/base/synth_stat.txt $(REPORTS)/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# OPENROAD STAGES
+define stage
+$(1): $(BUILD)/$(2).odb
+$(BUILD)/$(2).odb: $(3) flow/$(4).tcl
+	mkdir -p $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/$(4).tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+
+$(eval $(call stage,netlist,1_synth,$(BUILD)/1_synth.v $(TIMED),netlist))
+$(eval $(call stage,floorplan,2_floorplan,$(BUILD)/1_synth.odb $(READ),floorplan))
+$(eval $(call stage,macros,3_macros,$(BUILD)/2_floorplan.odb $(READ),macros))
+$(eval $(call stage,pins,4_pins,$(BUILD)/3_macros.odb $(READ),pins))
+$(eval $(call stage,grid,5_grid,$(BUILD)/4_pins.odb $(READ) flow/check_supplies.tcl,grid))
+$(eval $(call stage,scan,6_scan,$(BUILD)/5_grid.odb $(READ) flow/check_supplies.tcl,scan))
+$(eval $(call stage,global-place,7_global,$(BUILD)/6_scan.odb $(TIMED) flow/stitch.tcl flow/scan_enable.tcl flow/clock_root.tcl flow/check_supplies.tcl,global_place))
+$(eval $(call stage,place,8_placed,$(BUILD)/7_global.odb $(TIMED) flow/check_supplies.tcl,detail_place))
+
+# CHECKS AND REPORTS
+placed-timing: $(BUILD)/8_placed.odb $(TIMED) flow/placed_timing.tcl
+	$(OPENROAD) flow/placed_timing.tcl 2>&1 | tee $(LOGS)/placed_timing.log
+
+aged-timing: $(BUILD)/8_placed.odb $(TIMED) scripts/aged_timing.tcl
+	DATABASE=$(BUILD)/8_placed.odb $(OPENROAD) scripts/aged_timing.tcl 2>&1 | tee $(LOGS)/aged_timing.log
+
+check-floorplan: $(BUILD)/8_placed.odb scripts/check_floorplan.tcl flow/clock_root.tcl
+	DATABASE=$(BUILD)/8_placed.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# The floorplan check must fail on each of these databases.
+FAULTS := moved_macro signal_layers
+check-floorplan-faults: $(BUILD)/8_placed.odb scripts/check_floorplan.tcl scripts/check_floorplan.faults.tcl flow/clock_root.tcl
+	mkdir -p $(BUILD)/tests
+	for fault in $(FAULTS); do \
+		FAULT=$$fault $(OPENROAD) scripts/check_floorplan.faults.tcl > $(BUILD)/tests/$$fault.make.log 2>&1; \
+		if DATABASE=$(BUILD)/tests/$$fault.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/tests/$$fault.log 2>&1; then \
+			echo "floorplan check passed the fault $$fault"; exit 1; \
+		fi; \
+		grep -q "FLOORPLAN CHECK FAIL" $(BUILD)/tests/$$fault.log || { echo "floorplan check did not run on $$fault"; exit 1; }; \
+		grep MISS $(BUILD)/tests/$$fault.log; \
+	done
+
+ci: check-floorplan placed-timing
+
+clean:
+	rm -rf $(BUILD)
