@@ -75,3 +75,8 @@ ci: check-floorplan placed-timing
 
 clean:
 	rm -rf $(BUILD)
+
+# PROJECT TEST COMMAND
+.PHONY: check
+check:
+	scripts/run_checks.sh

@@ -1,0 +1,41 @@
+Run table
+=========
+
+Every run that decided something, in order. WNS and TNS are setup at SS with OCV,
+uncertainty and the 6% aging derate, in the functional view (scan_en held low).
+Hold is at the same corner unless noted. Area is standard-cell area without macros.
+Figures through the SRAM rest on its typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - LANES
+     - Instances
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - :doc:`01_first_synthesis`
+     - synthesis
+     - 4
+     - 109,549
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 13,321
+   * - :doc:`02_placement`
+     - detailed placement
+     - 3
+     - 85,153
+     - +2.1
+     - 0
+     - +2.8 (ideal clocks)
+     - -
+     - -
+     - 10,500

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Project test command: model, unit tests, sign-off's function checks, the flow through placement and its checks.
+set -u
+cd "$(dirname "$0")/.."
+logs=build/check
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+run() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL $name"
+        tail -n 30 "$logs/$name.log"
+    fi
+}
+
+# FUNCTION CHECKS
+# Sign-off's bench, coverage and mutants need only the sources, so they run beside the flow.
+signoff run signoff/mmse_solver.toml --only lock,design,bench,coverage,mutants -j 6 \
+    --out build/signoff/function > "$logs/function.log" 2>&1 &
+function_job=$!
+
+# MODEL
+run schedule python3 model/check_schedule.py
+run accuracy python3 model/accuracy.py
+run rsqrt-accuracy python3 model/rsqrt.py accuracy
+rm -rf "$logs/cases"
+run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && diff -r -q $logs/cases tests/cases"
+
+# UNIT TESTS
+run lane-unit sh tests/unit/lane_test.sh
+run rsqrt-unit sh tests/unit/rsqrt_test.sh
+
+# FLOW THROUGH PLACEMENT
+run placed-timing make placed-timing
+run aged-timing make aged-timing
+run floorplan make check-floorplan
+run floorplan-faults make check-floorplan-faults
+run early signoff run signoff/mmse_solver.toml --early build/flow/8_placed.odb -j 4 --out build/signoff/early
+
+# FUNCTION RESULT
+echo "== function"
+if wait $function_job; then
+    passed=$((passed + 1))
+    echo "PASS function"
+    grep -E "^(PASS|FAIL|SIGNOFF)|note: survivor|figures" "$logs/function.log"
+else
+    failed=$((failed + 1))
+    failures="$failures function"
+    echo "FAIL function"
+    tail -n 40 "$logs/function.log"
+fi
+
+echo "failed:${failures:- none}"
+echo "checks: $passed passed, $failed failed"
+test $failed -eq 0
