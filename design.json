@@ -60,7 +60,8 @@
       "+test=frame_long",
       "+test=strobe_withheld",
       "+test=strobe_locked",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=frame_flush"
     ]
   },
   "spec": "doc/specification.rst",

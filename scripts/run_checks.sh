@@ -37,8 +37,8 @@ rm -rf "$logs/cases"
 run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && diff -r -q $logs/cases tests/cases"
 
 # UNIT TESTS
-run lane-unit sh tests/unit/lane_test.sh
-run rsqrt-unit sh tests/unit/rsqrt_test.sh
+run lane-unit bash tests/unit/lane_test.sh
+run rsqrt-unit bash tests/unit/rsqrt_test.sh
 
 # FLOW THROUGH PLACEMENT
 run placed-timing make placed-timing

@@ -13,6 +13,8 @@ module mmse_solver_tb;
   localparam int READ_LATENCY = 4;
   localparam int STROBE_TO_READ = 2;     // sym_strobe is registered: reads from two cycles after it see the new half
   localparam int READY_AFTER_RESET = 1;  // ch_ready stays low this long after the core domain's own reset falls
+  localparam int START_AFTER_FULL = 4;   // an idle block starts tone 0 this long after its fourth beat is taken
+  localparam int SKID_DEPTH = 3;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 4;
   localparam int SOLVE_LIMIT = 20400;
@@ -431,6 +433,38 @@ module mmse_solver_tb;
     send_frame_beats(frame, BEATS, 0, BEATS - 1);
   endtask
 
+  // Direct drive for runs that place single beats; the channel process
+  // must be idle.
+  task automatic stream_beats(input int frame, input int from, input int to, output longint taken,
+                              output longint longest);
+    longint offered;
+    taken = -1;
+    longest = 0;
+    for (int b = from; b < to; b++) begin
+      offered = cycle;
+      send_beat(beat_data(frame, b), b == 0, b == BEATS - 1, frame_sigma2(frame), taken);
+      if (taken - offered > longest) longest = taken - offered;
+    end
+  endtask
+
+  task automatic offer_beat_at(input longint target, input int frame, input int beat, input bit first,
+                               input bit last, output bit on_time);
+    longint taken;
+    on_time = 0;
+    if (cycle > target) begin
+      fail($sformatf("beat %0d of frame %0d wanted in cycle %0d, already past", beat, frame, target));
+      return;
+    end
+    while (cycle < target) begin
+      channel_idle();
+      core_step();
+    end
+    send_beat(beat_data(frame, beat), first, last, frame_sigma2(frame), taken);
+    on_time = taken == target;
+    if (!on_time)
+      fail($sformatf("beat %0d of frame %0d offered in cycle %0d waited %0d cycles", beat, frame, target, taken - target));
+  endtask
+
   // COMBINER DRIVER
   bit reading;
   int read_gap_percent;
@@ -514,7 +548,7 @@ module mmse_solver_tb;
   longint swap_strobe [MAX_SWAPS];
   longint swap_read [MAX_SWAPS];
   longint last_before_read;      // last read that showed the state before a swap
-  bit read_issued [8];
+  bit read_presented [8];
   logic [7:0] read_address [8];
   bit read_expect_low [8];
   bit comb_valid_forbidden;      // comb_valid must be low in this cycle
@@ -526,14 +560,14 @@ module mmse_solver_tb;
   endfunction
 
   function automatic void report_mismatch(input int frame, input int address, input logic [1023:0] data,
-                                          input longint issue);
+                                          input longint presented);
     logic [511:0] expected;
     logic [511:0] actual;
     for (int half = 0; half < 2; half++) begin
       expected = expected_weights(frame, 2 * address + half);
       actual = data[512 * half +: 512];
       if (expected != actual) begin
-        fail($sformatf("read of cycle %0d, tone %0d: W differs from frame %0d", issue, 2 * address + half, frame));
+        fail($sformatf("read of cycle %0d, tone %0d: W differs from frame %0d", presented, 2 * address + half, frame));
         for (int r = 0; r < 4; r++)
           for (int c = 0; c < 4; c++)
             if (expected[128 * r + 32 * c +: 32] != actual[128 * r + 32 * c +: 32])
@@ -549,66 +583,68 @@ module mmse_solver_tb;
     return count;
   endfunction
 
-  function automatic void advance(input longint issue, input int address, input logic [1023:0] data);
+  function automatic void advance(input longint presented, input int address, input logic [1023:0] data);
     int next = active + 1;
     longint strobe;
     if (next >= swap_order.size() || next >= MAX_SWAPS) begin
-      if (active >= 0) report_mismatch(swap_order[active], address, data, issue);
-      else fail($sformatf("comb_valid high for the read of cycle %0d with no solve expected", issue));
+      if (active >= 0) report_mismatch(swap_order[active], address, data, presented);
+      else fail($sformatf("comb_valid high for the read of cycle %0d with no solve expected", presented));
       return;
     end
     if (!pair_matches(swap_order[next], address, data)) begin
-      if (active >= 0 && weights_valid_model) report_mismatch(swap_order[active], address, data, issue);
-      else report_mismatch(swap_order[next], address, data, issue);
+      if (active >= 0 && weights_valid_model) report_mismatch(swap_order[active], address, data, presented);
+      else report_mismatch(swap_order[next], address, data, presented);
       return;
     end
-    strobe = last_strobe_in(last_before_read - STROBE_TO_READ + 1, issue - STROBE_TO_READ);
+    strobe = last_strobe_in(last_before_read - STROBE_TO_READ + 1, presented - STROBE_TO_READ);
     if (strobe < 0)
       fail($sformatf("frame %0d reached the combiner at the read of cycle %0d without a strobe after the read of cycle %0d",
-                     swap_order[next], issue, last_before_read));
+                     swap_order[next], presented, last_before_read));
     if (active >= 0 && weights_valid_model && pairs_covered(active) != PAIRS)
       fail($sformatf("frame %0d left the combiner with only %0d of %0d pairs read",
                      swap_order[active], pairs_covered(active), PAIRS));
     active = next;
     weights_valid_model = 1;
     swap_strobe[active] = strobe;
-    swap_read[active] = issue;
+    swap_read[active] = presented;
     covered[active][address] = 1;
-    last_before_read = issue;
+    last_before_read = presented;
     note($sformatf("frame %0d reached the combiner (strobe of cycle %0d, first read of cycle %0d)",
-                   swap_order[active], strobe, issue));
+                   swap_order[active], strobe, presented));
   endfunction
 
-  function automatic void check_read(input longint issue, input int address, input bit expect_low);
+  function automatic void check_read(input longint presented, input int address, input bit expect_low);
     if (address >= PAIRS) return;
     if (expect_low) begin
-      if (comb_valid) fail($sformatf("comb_valid high for the read of cycle %0d, presented in or just after a core reset", issue));
+      if (comb_valid) fail($sformatf("comb_valid high for the read of cycle %0d, presented in or just after a core reset", presented));
       return;
     end
     if (!weights_valid_model) begin
       if (!comb_valid) begin
-        last_before_read = issue;
+        last_before_read = presented;
         return;
       end
-      advance(issue, address, comb_data);
+      advance(presented, address, comb_data);
       return;
     end
     if (!comb_valid) begin
-      fail($sformatf("comb_valid low for the read of cycle %0d after weights became valid", issue));
+      fail($sformatf("comb_valid low for the read of cycle %0d after weights became valid", presented));
       return;
     end
     if (pair_matches(swap_order[active], address, comb_data)) begin
       covered[active][address] = 1;
       if (!(active + 1 < swap_order.size() && pair_matches(swap_order[active + 1], address, comb_data)))
-        last_before_read = issue;
+        last_before_read = presented;
       return;
     end
-    advance(issue, address, comb_data);
+    advance(presented, address, comb_data);
   endfunction
 
   // CORE MONITOR
   // Runs late in every core cycle, after the inputs were driven and before
   // the next edge, so it sees exactly what the block samples.
+  longint beats_taken;           // channel handshakes since the last core reset
+
   function automatic void core_monitor();
     int slot;
     int old;
@@ -631,17 +667,19 @@ module mmse_solver_tb;
     ch_ready_forbidden = core_armed && (deep_reset || (!core_in_reset && cycle < core_reset_exit + READY_AFTER_RESET));
 
     slot = int'(cycle % 8);
-    read_issued[slot] = comb_rd;
+    read_presented[slot] = comb_rd;
     read_address[slot] = comb_addr;
     read_expect_low[slot] = !core_armed || core_in_reset;
     comb_valid_forbidden = 0;
     if (cycle >= READ_LATENCY && core_armed) begin
       old = int'((cycle - READ_LATENCY) % 8);
-      comb_valid_forbidden = deep_reset || !read_issued[old] || read_expect_low[old];
-      if (read_issued[old] && !core_in_reset) check_read(cycle - READ_LATENCY, read_address[old], read_expect_low[old]);
+      comb_valid_forbidden = deep_reset || !read_presented[old] || read_expect_low[old];
+      if (read_presented[old] && !core_in_reset) check_read(cycle - READ_LATENCY, read_address[old], read_expect_low[old]);
     end
 
     if (sym_strobe) strobe_cycles.push_back(cycle);
+    if (core_in_reset) beats_taken = 0;
+    else if (ch_valid && ch_ready) beats_taken++;
   endfunction
 
   initial begin
@@ -652,13 +690,14 @@ module mmse_solver_tb;
     core_in_reset = 0;
     core_reset_entry = 0;
     core_reset_exit = 0;
+    beats_taken = 0;
     active = -1;
     weights_valid_model = 0;
     last_before_read = 0;
     comb_valid_forbidden = 0;
     ch_ready_forbidden = 0;
     for (int i = 0; i < 8; i++) begin
-      read_issued[i] = 0;
+      read_presented[i] = 0;
       read_address[i] = 0;
       read_expect_low[i] = 1;
     end
@@ -1716,6 +1755,126 @@ module mmse_solver_tb;
     expect_counters(2, 5, 0, -1);
   endtask
 
+  // FRAME ERRORS WITH THE SKID RING FILLED
+  // A beat waits one cycle in the skid ring when a lane reads a tone of its
+  // parity. Each case takes column 2 of tone t two cycles before such a read,
+  // column 3 one cycle before, and an error beat in the read cycle, so the
+  // error finds both columns of the errored frame queued and both must be
+  // dropped. A kept column 3 would set the tone's full bit, and a later good
+  // frame would take that tone's old data. Column 3 sits in each ring entry
+  // once while the errored frame is the one dispatched (first three cases),
+  // and once while it is queued behind a good frame that reads (last three).
+
+  // Tone of the given parity at or below the limit whose column 3 beat lands
+  // in ring entry `entry`, when beat 0 of the frame is handshake number base.
+  function automatic int skid_tone(input longint base, input int entry, input int parity, input int limit);
+    for (int t = limit; t >= 2; t--)
+      if ((parity < 0 || t % 2 == parity) && (base + 4 * t + 3) % SKID_DEPTH == entry) return t;
+    return -1;
+  endfunction
+
+  task automatic fill_skid_at(input longint read, input int frame, input int tone, input int next_frame);
+    bit on_time;
+    offer_beat_at(read - 2, frame, 4 * tone + 2, 0, 0, on_time);
+    if (on_time) offer_beat_at(read - 1, frame, 4 * tone + 3, 0, 0, on_time);
+    if (on_time && next_frame >= 0) offer_beat_at(read, next_frame, 0, 1, 0, on_time);
+    else if (on_time) offer_beat_at(read, frame, 4 * tone + 4, 0, 1, on_time);
+    if (!on_time) begin
+      fail($sformatf("tone %0d of frame %0d is held though no solve holds it, so the skid ring cannot be filled",
+                     tone, frame));
+      if (next_frame >= 0) offer_beat_at(cycle, next_frame, 0, 1, 0, on_time);
+      else offer_beat_at(cycle, frame, 4 * tone + 4, 0, 1, on_time);
+      return;
+    end
+    core_sample();
+    if (ch_ready)
+      fail($sformatf("ch_ready high in cycle %0d, so no lane read held tone %0d in the skid ring in cycle %0d",
+                     cycle, tone, read));
+    core_step();
+  endtask
+
+  // No solve holds any of the tones, so only a lane read may hold a beat,
+  // for one cycle.
+  function automatic void expect_free_port(input int frame, input longint longest);
+    if (longest > 1)
+      fail($sformatf("a beat of frame %0d waited %0d cycles for a tone that no solve holds", frame, longest));
+  endfunction
+
+  task automatic test_frame_flush();
+    int bad_a;
+    int good_a;
+    int bad_b;
+    int good_b;
+    longint base;
+    longint taken;
+    longint read;
+    longint first_start;
+    longint longest;
+    int tone;
+    int slot;
+    string error_beat;
+    bad_a = typical_frame[0];
+    good_a = typical_frame[1];
+    bad_b = typical_frame[2];
+    good_b = typical_frame[3];
+    need_frame(bad_a);
+    need_frame(good_a);
+    need_frame(bad_b);
+    need_frame(good_b);
+    read_config();
+    channel_garbage = 1;
+    swap_order.push_back(good_a);
+    swap_order.push_back(good_b);
+    reading = 1;
+    strobe_every(256, cycle + 10);
+
+    // errored frame dispatched, lane read of its own tone 2
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      core_steps(600);
+      base = beats_taken;
+      stream_beats(bad_a, 0, 4, taken, longest);
+      expect_free_port(bad_a, longest);
+      read = taken + START_AFTER_FULL + 2 * tone_period;
+      tone = skid_tone(base, entry, 0, (2 * tone_period - 3) / 4 - 1);
+      note($sformatf("tone %0d of frame %0d in ring entry %0d, read of tone 2 in cycle %0d, ch_last after it",
+                     tone, bad_a, entry, read));
+      stream_beats(bad_a, 4, 4 * tone + 2, taken, longest);
+      expect_free_port(bad_a, longest);
+      fill_skid_at(read, bad_a, tone, -1);
+      core_steps(4);
+      expect_register(FRAME_ERRORS_ADDRESS, '1, entry + 1, "FRAME_ERRORS after an error with the skid ring filled");
+      expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT | 1 << SOLVE_ACTIVE_BIT), 32'h0,
+                      "STATUS in_frame and solve_active after the errored frame");
+    end
+
+    // errored frames queued behind a good one, lane reads of the good frame
+    core_steps(600);
+    stream_beats(good_a, 0, 4, taken, longest);
+    first_start = taken + START_AFTER_FULL;
+    stream_beats(good_a, 4, BEATS, taken, longest);
+    expect_free_port(good_a, longest);
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      base = beats_taken;
+      tone = skid_tone(base, entry, -1, 7);
+      stream_beats(bad_b, 0, 4 * tone + 2, taken, longest);
+      expect_free_port(bad_b, longest);
+      slot = int'((taken + 5 - first_start + tone_period - 1) / tone_period);
+      if (slot % 2 != tone % 2) slot++;
+      read = first_start + slot * tone_period;
+      error_beat = entry == SKID_DEPTH - 1 ? "ch_first of the next frame" : "ch_last";
+      note($sformatf("tone %0d of frame %0d in ring entry %0d, read of tone %0d of frame %0d in cycle %0d, %s after it",
+                     tone, bad_b, entry, slot, good_a, read, error_beat));
+      fill_skid_at(read, bad_b, tone, entry == SKID_DEPTH - 1 ? good_b : -1);
+    end
+    stream_beats(good_b, 1, BEATS, taken, longest);
+    core_steps(4);
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(good_b), "SIGMA2 of the frame begun by the error beat");
+    wait_combiner(1, 3 * SOLVE_LIMIT);
+    core_steps(200);
+    check_combiner_done();
+    expect_counters(2, 2 * SKID_DEPTH, 0, 2);
+  endtask
+
   // STROBES WITHHELD
   // The last write of a solve lands in cycle w = last beat + SOLVE_CYCLES.
   // Once STROBE_WAIT cycles have passed, a newer solve's first write can be
@@ -1825,8 +1984,9 @@ module mmse_solver_tb;
   endtask
 
   // STROBE LOCKED TO THE SOLVE PERIOD
-  // Strobes come once per solve period, a little after each solve's end, so
-  // a newer solve's first write would land before them unless it is held.
+  // Strobes come once per solve period, 600 cycles after the first solve's
+  // end. That is later than the newer solve's first write at any lane count,
+  // so every half would be superseded unless that write is held.
   task automatic test_strobe_locked();
     localparam int FRAMES = 3;
     read_config();
@@ -1845,7 +2005,7 @@ module mmse_solver_tb;
       end
       begin
         wait_solves(1, 2 * SOLVE_LIMIT);
-        strobe_every(TONES * tone_period, ready_seen[0] + 100);
+        strobe_every(TONES * tone_period, ready_seen[0] + 600);
         wait_combiner(FRAMES - 1, 3 * SOLVE_LIMIT);
         polling = 0;
       end
@@ -1885,6 +2045,7 @@ module mmse_solver_tb;
       "strobe_withheld": test_strobe_withheld();
       "strobe_locked": test_strobe_locked();
       "extremes": test_extremes();
+      "frame_flush": test_frame_flush();
       default: fail({"unknown test '", test_name, "'"});
     endcase
     note({"end of run ", test_name});
