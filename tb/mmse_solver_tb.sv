@@ -1765,10 +1765,12 @@ module mmse_solver_tb;
   // once while the errored frame is the one dispatched (first three cases),
   // and once while it is queued behind a good frame that reads (last three).
 
-  // Tone of the given parity at or below the limit whose column 3 beat lands
-  // in ring entry `entry`, when beat 0 of the frame is handshake number base.
-  function automatic int skid_tone(input longint base, input int entry, input int parity, input int limit);
-    for (int t = limit; t >= 2; t--)
+  // Lowest tone from `low` up, of the given parity (-1 for either), whose
+  // column 3 beat lands in ring entry `entry` when beat 0 of the frame is
+  // handshake number base. Each case takes a tone at or above the one before,
+  // so a column 3 beat kept by one case blocks the next case's stream.
+  function automatic int skid_tone(input longint base, input int entry, input int parity, input int low);
+    for (int t = low; t < low + 2 * SKID_DEPTH; t++)
       if ((parity < 0 || t % 2 == parity) && (base + 4 * t + 3) % SKID_DEPTH == entry) return t;
     return -1;
   endfunction
@@ -1828,15 +1830,16 @@ module mmse_solver_tb;
     reading = 1;
     strobe_every(256, cycle + 10);
 
-    // errored frame dispatched, lane read of its own tone 2
+    // errored frame dispatched, lane read of its own tone 4
+    tone = tone_period - 18;             // three rising tones still end before the read
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
       core_steps(600);
       base = beats_taken;
       stream_beats(bad_a, 0, 4, taken, longest);
       expect_free_port(bad_a, longest);
-      read = taken + START_AFTER_FULL + 2 * tone_period;
-      tone = skid_tone(base, entry, 0, (2 * tone_period - 3) / 4 - 1);
-      note($sformatf("tone %0d of frame %0d in ring entry %0d, read of tone 2 in cycle %0d, ch_last after it",
+      read = taken + START_AFTER_FULL + 4 * tone_period;
+      tone = skid_tone(base, entry, 0, tone);
+      note($sformatf("tone %0d of frame %0d in ring entry %0d, read of tone 4 in cycle %0d, ch_last after it",
                      tone, bad_a, entry, read));
       stream_beats(bad_a, 4, 4 * tone + 2, taken, longest);
       expect_free_port(bad_a, longest);
@@ -1853,9 +1856,10 @@ module mmse_solver_tb;
     first_start = taken + START_AFTER_FULL;
     stream_beats(good_a, 4, BEATS, taken, longest);
     expect_free_port(good_a, longest);
+    tone = 2;
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
       base = beats_taken;
-      tone = skid_tone(base, entry, -1, 7);
+      tone = skid_tone(base, entry, -1, tone);
       stream_beats(bad_b, 0, 4 * tone + 2, taken, longest);
       expect_free_port(bad_b, longest);
       slot = int'((taken + 5 - first_start + tone_period - 1) / tone_period);
