@@ -80,3 +80,6 @@ clean:
 .PHONY: check
 check:
 	scripts/run_checks.sh
+
+# PROJECT CHECKS OF THE FINAL LAYOUT
+include scripts/own.mk

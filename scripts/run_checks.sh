@@ -40,12 +40,17 @@ run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && diff -r -q
 run lane-unit bash tests/unit/lane_test.sh
 run rsqrt-unit bash tests/unit/rsqrt_test.sh
 
+# FOUR-STATE RESET
+run reset-xcheck scripts/reset_xcheck rtl
+
 # FLOW THROUGH PLACEMENT
 run placed-timing make placed-timing
 run aged-timing make aged-timing
 run floorplan make check-floorplan
 run floorplan-faults make check-floorplan-faults
 run early signoff run signoff/mmse_solver.toml --early build/flow/8_placed.odb -j 4 --out build/signoff/early
+run scan-shift env DATABASE=build/flow/8_placed.odb scripts/scan_shift
+run vt-share env DATABASE=build/flow/8_placed.odb scripts/vt_share
 
 # FUNCTION RESULT
 echo "== function"

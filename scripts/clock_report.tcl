@@ -1,0 +1,204 @@
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/6_final.odb"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIMIT) : 350.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 70.0}]
+set verdict "CLOCK REPORT $mode $corner"
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+    puts "$verdict FAIL: CORNER must be SS or FF and MODE func or shift"
+    exit 1
+}
+
+# LIBERTY OF ONE CORNER
+# Cell libraries go first, so that the session works in their ps and fF. The SRAM has one typical view.
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+foreach vt {LVT RVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# DATABASE
+set work build/own/clock_report
+file mkdir $work
+file copy -force $database $work/design.odb
+read_db $work/design.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+
+# CONSTRAINTS
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [expr {$corner eq "SS" ? "slow" : "fast"}]
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in shift mode every register behind a gate
+# would lose its clock. The case value moves from the scan_en port to the flops' SE pins, and the gates' SE is left
+# free, as in the functional mode. The tree itself is the same in both.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+}
+
+# PARASITICS
+# A SPEF is read when one is given. A routed database is extracted, and a placed one is estimated, with clock wires
+# at M5's resistance, since the tree runs mostly on M5 and above.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+    set parasitics "SPEF $::env(SPEF)"
+} elseif {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $work/design.spef
+    read_spef $work/design.spef
+    set parasitics "extracted from the routed wires"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement (an estimate)"
+}
+report_parasitic_annotation
+
+# CLOCK TREE
+# Walk from the clock ports through every buffer, inverter and gate. Register and macro clock pins end the walk.
+set tree_pins {}
+set sinks {}
+set cells 0
+set nets {}
+foreach port {core_clk axi_clk} {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+set seen [dict create]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        lappend tree_pins $name
+        if {![$iterm isInputSignal]} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} {
+            lappend sinks $name
+            continue
+        }
+        incr cells
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "database $database, $mode mode, $corner corner, parasitics $parasitics"
+puts "clock tree: $cells cells, [llength $tree_pins] pins, [llength $sinks] register and macro clock pins"
+
+# Every register that the timer knows must hang on the tree that was walked.
+set walked [dict create]
+foreach name $sinks {
+    dict set walked $name 1
+}
+set missed {}
+foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $walked $name]} {
+        lappend missed [string map {\\ ""} $name]
+    }
+}
+set misses {}
+if {[llength $missed]} {
+    puts "off the walked tree: [lrange $missed 0 9]"
+    lappend misses "[llength $missed] register clock pins off the tree"
+}
+
+# INSERTION DELAY AND SKEW
+# The latency of a pin is the late arrival of the rising clock edge, with the derates that the constraints set. The
+# skew spans every register and macro of both trees.
+set arrivals {}
+set unclocked {}
+foreach name $sinks {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        lappend unclocked [string map {\\ ""} $name]
+        continue
+    }
+    lappend arrivals [list $name $arrival]
+}
+if {[llength $unclocked]} {
+    puts "no clock arrival: [lrange $unclocked 0 9]"
+    lappend misses "[llength $unclocked] clock pins without an arrival"
+}
+if {[llength $arrivals] == 0} {
+    puts "$verdict FAIL: no clock arrival at any register"
+    exit 1
+}
+set arrivals [lsort -real -index 1 $arrivals]
+set earliest [lindex $arrivals 0]
+set latest [lindex $arrivals end]
+set latency [lindex $latest 1]
+set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+puts "latest clock pins:"
+foreach entry [lrange [lreverse $arrivals] 0 9] {
+    puts [format "  %7.1f ps  %s" [lindex $entry 1] [string map {\\ ""} [lindex $entry 0]]]
+}
+puts "earliest clock pins:"
+foreach entry [lrange $arrivals 0 4] {
+    puts [format "  %7.1f ps  %s" [lindex $entry 1] [string map {\\ ""} [lindex $entry 0]]]
+}
+
+# CLOCK TRANSITION
+# Every pin of the tree, rise and fall, at its late slew.
+set slews {}
+foreach name $tree_pins {
+    set pin [get_pins $name]
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+        puts "$verdict FAIL: no transition at $name"
+        exit 1
+    }
+    set slew [expr {max($rise, $fall)}]
+    lappend slews [list $name $slew]
+}
+set slews [lsort -real -decreasing -index 1 $slews]
+set slew [lindex $slews 0 1]
+puts "largest clock transitions:"
+foreach entry [lrange $slews 0 9] {
+    puts [format "  %7.1f ps  %s" [lindex $entry 1] [string map {\\ ""} [lindex $entry 0]]]
+}
+
+# VERDICT
+if {$latency > $latency_limit} {
+    lappend misses [format "insertion delay %.1f ps over %.0f" $latency $latency_limit]
+}
+if {$skew > $skew_limit} {
+    lappend misses [format "skew %.1f ps over %.0f" $skew $skew_limit]
+}
+set over 0
+foreach entry $slews {
+    if {[lindex $entry 1] > $slew_limit} {
+        incr over
+    }
+}
+if {$over} {
+    lappend misses [format "%d tree pins over %.0f ps of transition" $over $slew_limit]
+}
+set figures [format "insertion %.1f ps, skew %.1f ps, transition %.1f ps" $latency $skew $slew]
+if {[llength $misses]} {
+    puts "$verdict FAIL: $figures; [join $misses {, }]"
+    exit 1
+}
+puts "$verdict PASS: $figures"

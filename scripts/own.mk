@@ -1,0 +1,79 @@
+# PROJECT CHECKS
+# Each target judges one target of the specification that sign-off does not measure, on the final database unless
+# OWN_DATABASE names another. Logs go to build/own/logs.
+OWN_DATABASE ?= build/flow/results/6_final.odb
+OWN_CHAINS ?= build/flow/reports/scan_chains.txt
+OWN_PLACED ?= build/flow/8_placed.odb
+OWN_LOGS := build/own/logs
+OWN_OPENROAD := openroad -no_init -threads 4 -exit
+
+.PHONY: own-checks own-faults scan-shift reset-xcheck clock-report trunk-share vt-share idle-power
+
+own-checks:
+	status=0; \
+	for check in scan-shift reset-xcheck clock-report trunk-share vt-share idle-power; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+scan-shift:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; DATABASE=$(OWN_DATABASE) CHAINS=$(OWN_CHAINS) scripts/scan_shift 2>&1 | tee $(OWN_LOGS)/scan_shift.log
+
+reset-xcheck:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; scripts/reset_xcheck rtl 2>&1 | tee $(OWN_LOGS)/reset_xcheck_rtl.log
+	set -o pipefail; DATABASE=$(OWN_DATABASE) scripts/reset_xcheck netlist 2>&1 | tee $(OWN_LOGS)/reset_xcheck_netlist.log
+
+# One corner is loaded in each session.
+clock-report:
+	mkdir -p $(OWN_LOGS)
+	status=0; \
+	for corner in SS FF; do \
+		for mode in func shift; do \
+			DATABASE=$(OWN_DATABASE) CORNER=$$corner MODE=$$mode $(OWN_OPENROAD) scripts/clock_report.tcl \
+				> $(OWN_LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
+			grep -E "^CLOCK REPORT" $(OWN_LOGS)/clock_report_$${mode}_$$corner.log || \
+				{ echo "CLOCK REPORT $$mode $$corner FAIL: no verdict"; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
+trunk-share:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; DATABASE=$(OWN_DATABASE) $(OWN_OPENROAD) scripts/trunk_share.tcl 2>&1 | tee $(OWN_LOGS)/trunk_share.log
+
+vt-share:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; DATABASE=$(OWN_DATABASE) scripts/vt_share 2>&1 | tee $(OWN_LOGS)/vt_share.log
+
+idle-power:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; DATABASE=$(OWN_DATABASE) scripts/idle_power 2>&1 | tee $(OWN_LOGS)/idle_power.log
+
+# FAILING CASES
+# Each check must fail on its bad input. The stock-routed database is built from the placed one, about a quarter of
+# an hour. The idle power case judges the last idle-power run again against a limit below its figure.
+OWN_STOCK := build/own/faults/clock_stock_route.odb
+
+$(OWN_STOCK): $(OWN_PLACED) tests/cases/clock_stock_route.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$(OWN_PLACED) OUTPUT=$@ $(OWN_OPENROAD) tests/cases/clock_stock_route.tcl > $(basename $@).log 2>&1
+
+own-faults: $(OWN_STOCK)
+	mkdir -p $(OWN_LOGS)
+	! PATCH=tests/cases/scan_skip_flop.tcl DATABASE=$(OWN_DATABASE) CHAINS=$(OWN_CHAINS) scripts/scan_shift \
+		> $(OWN_LOGS)/fault_scan_shift.log 2>&1
+	grep -q "^chain 3: MISS" $(OWN_LOGS)/fault_scan_shift.log
+	! PATCH=tests/cases/reset_xcheck_bvalid.patch scripts/reset_xcheck rtl > $(OWN_LOGS)/fault_reset_xcheck.log 2>&1
+	grep -q "^MISS s_axi_bvalid" $(OWN_LOGS)/fault_reset_xcheck.log
+	! DATABASE=$(OWN_STOCK) CORNER=SS MODE=func $(OWN_OPENROAD) scripts/clock_report.tcl \
+		> $(OWN_LOGS)/fault_clock_report.log 2>&1
+	grep -q "^CLOCK REPORT func SS FAIL: insertion" $(OWN_LOGS)/fault_clock_report.log
+	! DATABASE=$(OWN_STOCK) $(OWN_OPENROAD) scripts/trunk_share.tcl > $(OWN_LOGS)/fault_trunk_share.log 2>&1
+	grep -q "^TRUNK SHARE FAIL: M6 and M7 hold" $(OWN_LOGS)/fault_trunk_share.log
+	! DATABASE=$(OWN_DATABASE) LIMIT=5 scripts/vt_share > $(OWN_LOGS)/fault_vt_share.log 2>&1
+	grep -q "^VT SHARE FAIL: SLVT" $(OWN_LOGS)/fault_vt_share.log
+	! REUSE=1 LIMIT=0.1 scripts/idle_power > $(OWN_LOGS)/fault_idle_power.log 2>&1
+	grep -q "^IDLE POWER FAIL: idle" $(OWN_LOGS)/fault_idle_power.log
+	echo "every check failed on its bad input"

@@ -16,7 +16,8 @@ clock tree, routing, GDS and a whole sign-off run are the next work.
 
 ## Targets and results
 
-Figures come from commit e37f097 (RTL unchanged since c2162b8), from the runs named in
+Figures come from a clean checkout of commit 799e23a (`make check`, 4 flow threads),
+from the runs named in
 the last column, which are recorded in runs/. Figures through an SRAM rest on its
 typical-only view and are estimates.
 
