@@ -34,6 +34,8 @@ typical-only view and are estimates.
 | SLVT share | 28% | 15.5% of placed cells | runs/02_placement.rst |
 | signal layers | M1 to M7 | held by the floorplan check | `make check-floorplan` |
 | data transition | 150 ps | no violation after placement | runs/02_placement.rst |
+| scan shift through every chain | 16 chains | 16 chains, 10,446 flops, pass on the placed netlist | `scripts/scan_shift` in `make check` |
+| control outputs known after reset | four-state | pass on the RTL (Icarus) | `scripts/reset_xcheck rtl` in `make check` |
 | clock transition | 70 ps | not measured, no clock tree yet | |
 | skew, insertion delay | 80 ps, 350 ps | not measured, no clock tree yet | |
 | clock nets on M6 and M7 | 90% of length | not measured, not routed yet | |
@@ -52,11 +54,13 @@ Open:
 
 - clock tree, hold repair, routing, GDS and a whole `signoff run` in both modes;
 - the project's own clock, trunk-layer, power-ratio, scan-shift and four-state reports
-  on the final layout;
+  on the final layout (the scripts exist, `make own-checks`);
 - the lane writeback path, which has 2.1 ps of margin after placement and should be
   pipelined before RTL freeze;
-- review row L1 (a newer solve waiting for an older one still writing) has no
-  testbench run that reaches it (doc/design_review.rst);
+- review row L1 (a newer solve waiting for an older one still writing) cannot be
+  reached from the ports with the project's lanes, so no run covers it
+  (doc/design_review.rst);
+- every miss of a whole sign-off run stands in signoff/pending with its figure;
 - the outline is not frozen yet.
 
 The block is one level, so there is no flat timing across a hierarchy to check.
