@@ -34,7 +34,8 @@ run schedule python3 model/check_schedule.py
 run accuracy python3 model/accuracy.py
 run rsqrt-accuracy python3 model/rsqrt.py accuracy
 rm -rf "$logs/cases"
-run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && diff -r -q $logs/cases tests/cases"
+# Other test inputs share tests/cases, so only the generator's files are compared, and no stale frame may remain.
+run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && for f in $logs/cases/*; do cmp \$f tests/cases/\$(basename \$f) || exit 1; done && test \$(ls tests/cases/frame* | wc -l) -eq \$(ls $logs/cases/frame* | wc -l)"
 
 # UNIT TESTS
 run lane-unit bash tests/unit/lane_test.sh
