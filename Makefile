@@ -81,5 +81,24 @@ clean:
 check:
 	scripts/run_checks.sh
 
+# CLOCK TREE, ROUTING, FINAL VIEWS AND GDS
+include flow/backend.mk
+
 # PROJECT CHECKS OF THE FINAL LAYOUT
 include scripts/own.mk
+
+# SIGN-OFF
+# The whole sign-off run (both modes; SS, TT and FF) on the final views, then the project's own checks of what the
+# command does not measure. Both run to the end, and make fails if either fails.
+SIGNOFF_OUT := build/signoff/mmse_solver
+.PHONY: signoff signoff-only
+signoff: backend
+	$(MAKE) --no-print-directory signoff-only
+
+signoff-only:
+	mkdir -p $(LOGS)
+	status=0; \
+	signoff run signoff/mmse_solver.toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log \
+		|| status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

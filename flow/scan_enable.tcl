@@ -2,6 +2,7 @@
 # scan_en reaches every scan flop and clock gate. The repair commands buffer such a net as one long chain, so it
 # gets a tree here instead: the sinks are split at the median of their longer spread until each group holds at most
 # 12, a buffer goes to the centre of each group, and the buffers are grouped the same way up to a single root.
+# Verilog has one name space for nets and instances, so a buffer's output net takes the suffix _y.
 proc split_groups {sinks size} {
     if {[llength $sinks] <= $size} {
         return [list $sinks]
@@ -33,7 +34,7 @@ while {[llength $sinks] > 12} {
         set inst [odb::dbInst_create $block $buffer $name]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_y]
         [$inst findITerm Y] connect $net
         foreach sink $group {
             set pin [lindex $sink 2]

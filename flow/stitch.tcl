@@ -48,7 +48,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
             $latch setPlacementStatus PLACED
             [$latch findITerm D] connect $previous
             [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-            set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+            set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
             [$latch findITerm Q] connect $previous
             incr latches
         }

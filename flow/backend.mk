@@ -1,0 +1,57 @@
+BACKEND_THREADS := 8
+BACKEND_OPENROAD := openroad -no_init -threads $(BACKEND_THREADS) -exit
+RESULTS := $(BUILD)/results
+BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: cts route final gds layout-picture backend
+
+# CLOCK TREE
+cts: $(BUILD)/9_cts.odb
+$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb flow/cts.tcl $(BACKEND_READ)
+	mkdir -p $(LOGS) $(REPORTS)
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/9_cts.log
+
+# ROUTING
+route: $(BUILD)/10_route.odb
+$(BUILD)/10_route.odb: $(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ)
+	mkdir -p $(LOGS) $(REPORTS)
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
+
+# FINAL VIEWS
+final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v
+$(RESULTS)/6_final.odb: $(BUILD)/10_route.odb flow/finish.tcl $(BACKEND_READ)
+	mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
+
+# Sign-off reads the synthesized netlist beside the final views.
+$(RESULTS)/1_synth.v: $(BUILD)/1_synth.v
+	mkdir -p $(RESULTS)
+	cp $< $@
+
+# GDS
+# The layer map is the platform's. Its technology file names the LEFs relative to the DEF's folder, so a run-time copy
+# is written for the results folder.
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $(RESULTS)
+
+gds: $(RESULTS)/6_final.gds
+# The SRAM is a black box with no layout.
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mmse_solver -rd in_def=$(RESULTS)/6_final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
+# LAYOUT PICTURE
+layout-picture: $(REPORTS)/layout.png
+$(REPORTS)/layout.png: $(RESULTS)/6_final.gds flow/backend_picture.py
+	mkdir -p $(REPORTS)
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd picture=$@ -r flow/backend_picture.py
+
+backend: gds layout-picture $(RESULTS)/1_synth.v

@@ -1,0 +1,82 @@
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+file mkdir $build/reports
+source flow/backend_corners.tcl
+read_db $build/9_cts.odb
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
+
+# LAYERS
+# Signals stay on M2 to M7. Clock nets that drive buffers or gates are held to M6 and M7, leaf nets route as signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+tee -variable route_messages {
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/10_congestion.rpt \
+        -allow_congestion -verbose
+}
+set overflow 0
+if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
+    puts "global route overflow $overflow"
+} else {
+    error "no overflow figure in the global router's report"
+}
+
+# REPAIR AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+# Setup is judged with the shift enable held low, as in the clock tree stage. Hold was repaired after the tree and
+# is left to sign-off here: at global route each hold round took over half an hour.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 4
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/10_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+source flow/backend_reports.tcl
+stage_report $build/reports/10_global_route.rpt
+write_db $build/10_global.odb
+
+# DETAILED ROUTE GATE
+# Detailed routing takes most of the run, so it starts only from a global route without overflow and with setup
+# within the floor, -80 ps or about 7% of the period (ROUTE_SETUP_FLOOR moves it). The rest is left to the ECO.
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR)] ? $::env(ROUTE_SETUP_FLOOR) : -80}]
+set setup_slack [sta::worst_slack_cmd max]
+set setup_slack [sta::time_sta_ui $setup_slack]
+if {$overflow > 0} {
+    error "global route overflows by $overflow, see $build/reports/10_congestion.rpt"
+}
+if {$setup_slack < $setup_floor} {
+    error [format "setup slack %.1f ps at global route is below the floor of %s ps" $setup_slack $setup_floor]
+}
+
+# ANTENNAS
+repair_antennas -iterations 3
+check_antennas -report_file $build/reports/10_antennas.rpt
+
+# DETAILED ROUTE
+# The router stops after 30 rounds: a run that has not converged by then needs a change upstream, not more rounds.
+detailed_route -output_drc $build/reports/10_route_drc.rpt \
+    -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+
+write_db $build/10_detailed.odb
+
+# FILL
+# Each row takes fill of its own threshold flavour, so all three are listed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+tee -quiet -variable placement_messages {check_placement -verbose}
+if {[regexp {DPL-\d+} $placement_messages]} {
+    puts $placement_messages
+    error "placement is not legal"
+}
+
+write_db $build/10_route.odb
