@@ -89,7 +89,7 @@ include scripts/own.mk
 
 # SIGN-OFF
 # The whole sign-off run (both modes; SS, TT and FF) on the final views, then the project's own checks of what the
-# command does not measure. Both run to the end, and make fails if either fails.
+# command does not measure and their failing inputs. All run to the end, and make fails if any fails.
 SIGNOFF_OUT := build/signoff/mmse_solver
 .PHONY: signoff signoff-only
 signoff: backend
@@ -101,4 +101,5 @@ signoff-only:
 	signoff run signoff/mmse_solver.toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log \
 		|| status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-faults || status=1; \
 	exit $$status

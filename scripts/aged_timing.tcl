@@ -15,6 +15,12 @@ read_sdc constraints/func.sdc
 set_timing_derate -late -cell_delay [expr {(1 + $ocv_cell) * (1 + $aging)}]
 set_timing_derate -late -cell_delay [expr {(1 + $ocv_sram) * (1 + $aging)}] [get_lib_cells */fakeram_256x128]
 
+# FAULT
+# A test case may patch the constraints here, after the grade.
+if {[info exists ::env(PATCH)]} {
+    source $::env(PATCH)
+}
+
 # PARASITICS
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)

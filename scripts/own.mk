@@ -7,11 +7,13 @@ OWN_PLACED ?= build/flow/8_placed.odb
 OWN_LOGS := build/own/logs
 OWN_OPENROAD := openroad -no_init -threads 4 -exit
 
-.PHONY: own-checks own-faults scan-shift reset-xcheck clock-report trunk-share vt-share idle-power
+OWN_SPEF ?= build/flow/results/6_final.spef
+
+.PHONY: own-checks own-faults scan-shift reset-xcheck clock-report trunk-share vt-share idle-power aged-final
 
 own-checks:
 	status=0; \
-	for check in scan-shift reset-xcheck clock-report trunk-share vt-share idle-power; do \
+	for check in scan-shift reset-xcheck clock-report trunk-share vt-share idle-power aged-final; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -51,6 +53,12 @@ idle-power:
 	mkdir -p $(OWN_LOGS)
 	set -o pipefail; DATABASE=$(OWN_DATABASE) scripts/idle_power 2>&1 | tee $(OWN_LOGS)/idle_power.log
 
+# Setup at SS with the grade's derate set last, on the extracted final layout.
+aged-final:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; DATABASE=$(OWN_DATABASE) SPEF=$(OWN_SPEF) $(OWN_OPENROAD) scripts/aged_timing.tcl 2>&1 | \
+		tee $(OWN_LOGS)/aged_final.log | grep -E "^(aged setup|AGED TIMING)"
+
 # FAILING CASES
 # Each check must fail on its bad input. The stock-routed database is built from the placed one, about a quarter of
 # an hour. The idle power case judges the last idle-power run again against a limit below its figure.
@@ -76,4 +84,7 @@ own-faults: $(OWN_STOCK)
 	grep -q "^VT SHARE FAIL: SLVT" $(OWN_LOGS)/fault_vt_share.log
 	! REUSE=1 LIMIT=0.1 scripts/idle_power > $(OWN_LOGS)/fault_idle_power.log 2>&1
 	grep -q "^IDLE POWER FAIL: idle" $(OWN_LOGS)/fault_idle_power.log
+	! DATABASE=$(OWN_PLACED) PATCH=tests/cases/aged_uncertainty.tcl $(OWN_OPENROAD) scripts/aged_timing.tcl \
+		> $(OWN_LOGS)/fault_aged_timing.log 2>&1
+	grep -q "^AGED TIMING FAIL" $(OWN_LOGS)/fault_aged_timing.log
 	echo "every check failed on its bad input"
