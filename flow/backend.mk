@@ -4,7 +4,7 @@ RESULTS := $(BUILD)/results
 BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route final gds layout-picture backend
+.PHONY: cts route eco final gds layout-picture backend
 
 # CLOCK TREE
 cts: $(BUILD)/9_cts.odb
@@ -18,9 +18,17 @@ $(BUILD)/10_route.odb: $(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ)
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
+# ECO
+# Slew, setup and hold repair on the extracted routed layout, then an incremental route of the changed nets.
+# ECO_ROUTE_ONLY=1 reruns the routing from the saved 11_repaired.odb.
+eco: $(BUILD)/11_eco.odb
+$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb flow/eco.tcl flow/eco_extract.tcl $(TIMED)
+	mkdir -p $(LOGS) $(REPORTS)
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+
 # FINAL VIEWS
 final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v
-$(RESULTS)/6_final.odb: $(BUILD)/10_route.odb flow/finish.tcl $(BACKEND_READ)
+$(RESULTS)/6_final.odb: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_READ)
 	mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb

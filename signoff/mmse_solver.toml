@@ -27,5 +27,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after synthesis; scan_en is 0 in functional mode"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch where scan chain 15 passes from the axi_clk flops to the core_clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, so the low bit of each AXI response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32 bits and word aligned, so the two low address bits are ignored"
+
 [power]
 workload = "test=workload"
