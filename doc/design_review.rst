@@ -84,8 +84,11 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - Capture registers at the band end of each pair's channel, no bank gate in
        the read pipeline, clock ports at the middle of the north edge, and an
        insertion budget per segment (305 ps at SS with the grade).
-     - The insertion and skew report after the clock tree and after routing. Not
-       run yet, since the flow has no clock tree stage yet.
+     - scripts/clock_report.tcl on the final layout of runs/03 fails: 576.8 ps of
+       insertion and 115.6 ps of skew at SS. The placer spreads the capture
+       registers along the channels, and the lanes' weight registers sit beside
+       the weight store, so the farthest sinks are deeper than planned
+       (runs/05_tree_study.rst). Open.
    * - R8
      - The east edge was counted as 1,033 pins, and it has 1,034. The stage budget
        assumed 80 ps of clock to output and setup, and a scan flop takes about
@@ -96,7 +99,7 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        held to 16 cycles or less so that a tone fits 160 cycles.
      - The floorplan check in CI (scripts/check_floorplan.tcl, pin sides) and
        model/check_schedule.py (w_req in cycle 148, hand-off 4 cycles). Placed
-       timing at SS (``make placed-timing``) has not been recorded yet.
+       timing at SS, +2.1 ps (``make placed-timing``, runs/02).
    * - S1
      - Back-to-back frames with a strobe phase-locked to the solve period: each
        newer solve overwrites the ready half just before the strobe, so a
@@ -111,9 +114,9 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - high
      - The grade sets one combined late cell derate of 1.113 (1.166 on the SRAM),
        last.
-     - scripts/aged_timing.tcl on the placed database (``make aged-timing``),
-       later on the final layout. Neither has been run yet, since the flow has
-       not reached detailed placement.
+     - scripts/aged_timing.tcl on the placed database (``make aged-timing``,
+       +2.1 ps, in CI) and on the extracted final layout (``make aged-final``,
+       -16.1 ps in runs/03, the same figure as sign-off's slow corner).
    * - S3
      - A read in flight at the first swap after a reset returned stale data from
        the old half with comb_valid high.

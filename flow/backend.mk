@@ -7,10 +7,12 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 .PHONY: cts route eco final gds layout-picture backend
 
 # CLOCK TREE
+# flow/cts_tree.tcl builds the tree by its own grouping in place of clock_tree_synthesis (CTS_SCRIPT to choose it).
+CTS_SCRIPT ?= flow/cts.tcl
 cts: $(BUILD)/9_cts.odb
-$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb flow/cts.tcl $(BACKEND_READ)
+$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb $(CTS_SCRIPT) $(BACKEND_READ)
 	mkdir -p $(LOGS) $(REPORTS)
-	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/9_cts.log
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/9_cts.log
 
 # ROUTING
 route: $(BUILD)/10_route.odb

@@ -39,3 +39,23 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - -
      - -
      - 10,500
+   * - :doc:`03_first_full_pass`
+     - GDS, whole sign-off
+     - 3
+     - 105,135
+     - -16.1
+     - -34.6
+     - -95.4 (SS), -43.8 (FF)
+     - 0
+     - 0
+     - 13,530
+   * - :doc:`05_tree_study`
+     - global route (flow/cts_tree.tcl)
+     - 3
+     - -
+     - -17.5
+     - -111.6
+     - -25.1 (SS), -16.2 (FF)
+     - 0
+     - -
+     - -

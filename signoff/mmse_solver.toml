@@ -45,3 +45,4 @@ reason = "registers are 32 bits and word aligned, so the two low address bits ar
 
 [power]
 workload = "test=workload"
+macro_mw.fakeram_256x128 = 2.5   # the floorplan's allowance for each SRAM, beyond its Liberty power
