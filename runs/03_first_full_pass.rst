@@ -94,6 +94,32 @@ drop was 0.47% (3.3 mV) with ideal supplies at the M9 pins, and the workload dre
 151.2 mW, 118.1 of it in the SRAMs. Figures through an SRAM rest on its typical-only view and
 are estimates.
 
+The project's own checks ran on the final layout after sign-off; the whole ``make
+signoff`` took 3 h 26 min. The aged timing of the final layout was run by hand with
+the same script, since ``make aged-final`` came after this checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, final netlist
+     - PASS, 16 chains, 10,446 flops
+   * - four-state reset, RTL and final netlist
+     - PASS, 11 control outputs known in all 256 cycles after release
+   * - clock report at SS, func and shift
+     - FAIL, insertion 576.8 ps, skew 115.6 ps, transition 165.4 ps, 59 tree pins over 70 ps
+   * - clock report at FF, func and shift
+     - FAIL, insertion 349.8 ps, skew 85.0 ps, transition 157.6 ps, 35 tree pins over 70 ps
+   * - trunk share
+     - FAIL, 39.9% of 27,819 µm on M6 and M7 over 1,419 nets
+   * - SLVT share
+     - PASS, 14.9% of 105,135 cells
+   * - idle power ratio
+     - PASS, 7.1% (2.33 of 33.07 mW of standard-cell power at TT)
+   * - aged timing at SS, extracted
+     - FAIL, -16.1 ps, TNS -34.6 ps
+
 Hold was repaired only after the tree, on estimated parasitics. The routed clock is
 later than the estimate, so the misses concentrate where the capture clock is latest
 against the port budgets' reference register: the AXI-side reset register behind a
@@ -107,5 +133,7 @@ What we would fix first:
   extracted parasitics (runs/04_eco.rst);
 * the tree, whose delay buffers and per-gate subtrees set both insertion and skew
   (runs/05_tree_study.rst);
-* the trunk layers, since clock nets that drive registers as well as buffers route
-  as leaves below M6.
+* the trunk layers: 549 of the 1,419 clock nets that drive buffers or gates also
+  clock registers (leaf nets that feed an SRAM or balancing chain), so the router
+  takes them as leaves below M6; the nets that clock no register hold 79.7% on M6
+  and M7.

@@ -41,12 +41,12 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | instances | about 50,000 | 85,133 after synthesis at LANES = 3 (109,549 at 4) | runs/03, runs/01 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54.8% final | runs/02, runs/03 |
 | outline | near square | 297 x 297 µm die | runs/02 |
-| SLVT share | 28% | 15.5% of placed cells | runs/02 |
+| SLVT share | 28% | 14.9% of final cells | runs/03 (`make vt-share`) |
 | data transition | 150 ps | 126 pins over at SS, worst 215 ps | runs/03 |
 | insertion delay, skew | 350 ps, 80 ps | 576.8 ps, 115.6 ps at SS | runs/03 (`make clock-report`) |
 | clock transition | 70 ps | 165.4 ps at SS, 59 tree pins over | runs/03 |
-| clock nets on M6 and M7 | 90% of length | see runs/03 | runs/03 (`make trunk-share`) |
-| idle to full-load power | 15% | see runs/03 | runs/03 (`make idle-power`) |
+| clock nets on M6 and M7 | 90% of length | 39.9% of 27,819 µm | runs/03 (`make trunk-share`) |
+| idle to full-load power | 15% | 7.1% (2.33 of 33.07 mW, standard cells at TT) | runs/03 (`make idle-power`) |
 | static IR drop | 2% per rail | 0.47% with ideal supplies at the M9 pins | runs/03 |
 | scan shift through every chain | 16 chains | pass on the final netlist, 10,446 flops | runs/03 (`make scan-shift`) |
 | control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/03 (`make reset-xcheck`) |
