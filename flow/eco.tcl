@@ -196,9 +196,10 @@ if {$repair} {
 }
 
 # DETAILED ROUTE
-tee -variable route_messages {
+# The command is quoted, not braced, so that the report path is substituted before tee runs it.
+tee -variable route_messages "
     detailed_route -output_drc $build/reports/11_route_drc.rpt -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
-}
+"
 set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $route_messages] end]
 if {$violations eq ""} {
     error "no violation count in the router's report"

@@ -14,10 +14,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # GLOBAL ROUTE
-tee -variable route_messages {
+# The command is quoted, not braced, so that the report path is substituted before tee runs it.
+tee -variable route_messages "
     global_route -congestion_iterations 50 -congestion_report_file $build/reports/10_congestion.rpt \
         -allow_congestion -verbose
-}
+"
 set overflow 0
 if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_messages -> overflow]} {
     puts "global route overflow $overflow"
