@@ -869,8 +869,10 @@ has no bank gate.
      - 305 (cap 350)
 
 Vt plan: LVT for flops and clock cells, SLVT for at most 28% of cells, RVT where
-slack allows, which also keeps leakage down for the idle target. The clock tree has
-not been built yet, so none of these figures has been measured.
+slack allows, which also keeps leakage down for the idle target. The first routed
+tree misses the insertion, skew and transition targets (576.8 ps, 115.6 ps and
+165.4 ps at SS, runs/03), and its clock nets hold 39.9% of their length on M6 and
+M7.
 
 Sizes and margins
 -----------------
@@ -961,5 +963,6 @@ flow was complete:
 * The rsqrt unit, mapped at SS LVT with an 11% late derate and no placement, had its
   worst slack of 82 ps in the correction stage. If placement takes it, the stage is
   split and the latency becomes 8, which the schedule already allows.
-* Placed timing of the whole block (``make placed-timing``, ``make aged-timing``)
-  has not been recorded yet.
+* The whole block had +2.1 ps of setup at SS after placement with ideal clocks
+  (``make placed-timing``, ``make aged-timing``), and -16.1 ps on three complex-MAC
+  endpoints after routing, before the ECO stage (sign-off's slow corner, extracted).

@@ -49,6 +49,16 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 0
      - 13,530
+   * - :doc:`04_eco`
+     - ECO, partial sign-off
+     - 3
+     - -
+     - -21.0
+     - -40.3
+     - -13.9 (SS), -2.7 (FF)
+     - 0
+     - 0 (router)
+     - -
    * - :doc:`05_tree_study`
      - global route (flow/cts_tree.tcl)
      - 3

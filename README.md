@@ -12,17 +12,19 @@ derate.
 ![Final layout, M3 and M4](doc/layout.png)
 
 The block is **not signed off**. It has been taken to GDS and through a whole sign-off
-run in both modes at SS, TT and FF (runs/03_first_full_pass.rst). Hold, data
-transition, three setup endpoints and the clock tree's insertion, skew and transition
-are still missed. Every miss stands in signoff/pending with its figure.
+run in both modes at SS, TT and FF (runs/03_first_full_pass.rst), and an ECO on the
+routed layout took hold from -95.4 to -13.9 ps at SS and data transition from 126
+pins to 4 (runs/04_eco.rst). Five setup endpoints, hold at SS and FF, and the clock
+tree's insertion, skew and transition are still missed. Every miss stands in
+signoff/pending with its figure.
 
 ## RTL freeze
 
 The RTL is frozen at commit c2162b8 with LANES = 3: 85,133 cells after synthesis
 (105,135 placed with taps, the clock tree and repair), a 297 x 297 µm die, and 52.1%
 utilization of cells, taps and macros at the floorplan. The routed runs call for no
-RTL change: the last setup misses are three complex-MAC endpoints within 17 ps, left
-to the ECO stage. After the freeze, an RTL change needs a reason from a report, a
+RTL change: the last setup misses are a few complex-MAC endpoints within 21 ps,
+behind a register whose fan-out the layout can split. After the freeze, an RTL change needs a reason from a report, a
 review row or a failing test.
 
 ## Targets and results
@@ -32,9 +34,9 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -16.1 ps, 3 endpoints (sign-off, extracted) | runs/03 |
-| hold at SS, TT, FF | 0 ps | -95.4, -48.6, -43.8 ps (sign-off) | runs/03 |
-| aged timing, one late cell derate of 1.113 set last | no violation | -16.1 ps on the final layout, +2.1 ps placed | runs/03 (`make aged-final`), runs/02 |
+| setup at SS with OCV and aging | 0 ps | -21.0 ps, 5 endpoints (sign-off, extracted; -16.1 ps before the ECO) | runs/04, runs/03 |
+| hold at SS, TT, FF | 0 ps | -13.9 ps, met, -2.7 ps (sign-off; -95.4, -48.6, -43.8 ps before the ECO) | runs/04, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | -21.0 ps on the final layout, +2.1 ps placed | runs/04 (`make aged-final`), runs/02 |
 | solve time, last beat to last weight | 20,400 cycles | 19,347 (workload), 20,115 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
@@ -42,7 +44,7 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54.8% final | runs/02, runs/03 |
 | outline | near square | 297 x 297 µm die | runs/02 |
 | SLVT share | 28% | 14.9% of final cells | runs/03 (`make vt-share`) |
-| data transition | 150 ps | 126 pins over at SS, worst 215 ps | runs/03 |
+| data transition | 150 ps | 4 pins over at SS, worst 197 ps (126 before the ECO) | runs/04, runs/03 |
 | insertion delay, skew | 350 ps, 80 ps | 576.8 ps, 115.6 ps at SS | runs/03 (`make clock-report`) |
 | clock transition | 70 ps | 165.4 ps at SS, 59 tree pins over | runs/03 |
 | clock nets on M6 and M7 | 90% of length | 39.9% of 27,819 µm | runs/03 (`make trunk-share`) |
@@ -63,14 +65,16 @@ grid, routing, IR drop, power, DRC, LVS, corners, parasitics and the constraints
 
 Open:
 
-- hold at all three corners, mostly port registers clocked late against the port
-  budgets' reference register, and data transition on clone and placement buffers;
-  the ECO stage (flow/eco.tcl) repairs them on the routed layout (runs/04_eco.rst);
+- five setup endpoints in lane 2's complex MAC, hold at SS (scan inputs) and FF
+  (scan hops), and four leaf-buffer inputs over 150 ps after the ECO stage
+  (flow/eco.tcl, runs/04_eco.rst); the stage times three corners in one session,
+  which picks other port reference registers than sign-off does;
 - the clock tree misses insertion, skew and transition; a tree built by our own
   grouping (flow/cts_tree.tcl) roughly halves the skew and transition at the tree
   stage but is not routed yet (runs/05_tree_study.rst);
 - clock nets that drive registers as well as buffers route below M6;
-- runs/signoff.csv has no recorded run yet;
+- runs/signoff.csv has no recorded run yet, and the ECO's layout was judged by partial
+  sign-off runs only (no DRC or routing check on it);
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
   reached from the ports with the project's lanes, so no run covers it
   (doc/design_review.rst).
