@@ -99,6 +99,12 @@ were not run on this layout.
    * - data transition over 150 ps (SS / TT / FF)
      - 126 / 56 / 59 pins
      - 4 / 3 / 4 pins, the worst 197 ps at the inputs of two read-tree leaf buffers
+   * - clock transition at TT, limit 60 ps
+     - 130.7 ps, 17 pins
+     - 149.2 ps, 17 pins (weight store registers)
+   * - port register skew, limit 58.8 ps (SS / TT / FF)
+     - 63.1 ps at SS
+     - 72.9 / 68.3 / 65.7 ps (weight_store/captured[129])
 
 Structure, equivalence to the synthesized netlist, the bench on the final netlist,
 LVS by tracing, crossings, grid, placement, macros and corners pass on this layout.
