@@ -107,7 +107,10 @@ were not run on this layout.
      - 72.9 / 68.3 / 65.7 ps (weight_store/captured[129])
 
 Structure, equivalence to the synthesized netlist, the bench on the final netlist,
-LVS by tracing, crossings, grid, placement, macros and corners pass on this layout.
+LVS by tracing, crossings, grid, placement, macros, corners, power (151.3 mW with
+2.5 mW added to each SRAM), IR drop, sdc, constrained and exceptions pass on this
+layout. Goals could not be judged in the partial run, which measured no
+bench_solve_cycles without the bench check.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 Next round: time and repair each corner in a session of its own; split the fan-out of
