@@ -1,7 +1,7 @@
 # Coimbra-MMSE weight solver: the specification's limits for the one hardened level
 kind = "block"
 kit = "asap7"
-cells = 100000                 # planned size 50,000 instances; held here at twice that as the ceiling
+cells = 100000                 # ceiling at twice the planned 50,000 instances; three lanes synthesize to about 85,000
 related_clocks = [["core_clk", "axi_clk"]]   # the AXI4-Lite clock is the core clock divided by two, in phase
 
 [limits]
@@ -89,3 +89,8 @@ macro_mw = { fakeram_256x128 = 2.5 }   # each SRAM taken as accessed every cycle
 [[goal]]
 figure = "bench_solve_cycles"  # last channel beat accepted to last weight written, 352 tones
 max = 20400                    # 24 us tracking interval at 850 MHz
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+max = 88209                    # 297 x 297 um, near square, 52% utilization of cells, taps and macros
