@@ -5,10 +5,13 @@ set latency_limit [expr {[info exists ::env(LATENCY_LIMIT)] ? $::env(LATENCY_LIM
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
 set slew_limit [expr {[info exists ::env(SLEW_LIMIT)] ? $::env(SLEW_LIMIT) : 70.0}]
 set verdict "CLOCK REPORT $mode $corner"
-if {$corner ni {SS FF} || $mode ni {func shift}} {
-    puts "$verdict FAIL: CORNER must be SS or FF and MODE func or shift"
+if {$corner ni {SS TT FF} || $mode ni {func shift}} {
+    puts "$verdict FAIL: CORNER must be SS, TT or FF and MODE func or shift"
     exit 1
 }
+
+# Sign-off holds register and macro clock pins to 60 ps at TT, below the tree's 70 ps.
+set sink_slew_limit [expr {$corner eq "TT" ? 60.0 : $slew_limit}]
 
 # LIBERTY OF ONE CORNER
 # Cell libraries go first, so that the session works in their ps and fF. The SRAM has one typical view.
@@ -32,7 +35,7 @@ source $platform/setRC.tcl
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
-set ::env(SIGNOFF_ROLE) [expr {$corner eq "SS" ? "slow" : "fast"}]
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
@@ -187,16 +190,32 @@ if {$latency > $latency_limit} {
 if {$skew > $skew_limit} {
     lappend misses [format "skew %.1f ps over %.0f" $skew $skew_limit]
 }
+set sink_names [dict create]
+foreach name $sinks {
+    dict set sink_names $name 1
+}
 set over 0
+set sinks_over 0
+set sink_slew 0.0
 foreach entry $slews {
+    if {[dict exists $sink_names [lindex $entry 0]]} {
+        set sink_slew [expr {max($sink_slew, [lindex $entry 1])}]
+    }
     if {[lindex $entry 1] > $slew_limit} {
         incr over
+    }
+    if {[dict exists $sink_names [lindex $entry 0]] && [lindex $entry 1] > $sink_slew_limit} {
+        incr sinks_over
     }
 }
 if {$over} {
     lappend misses [format "%d tree pins over %.0f ps of transition" $over $slew_limit]
 }
-set figures [format "insertion %.1f ps, skew %.1f ps, transition %.1f ps" $latency $skew $slew]
+if {$sinks_over && $sink_slew_limit < $slew_limit} {
+    lappend misses [format "%d register and macro clock pins over %.0f ps of transition" $sinks_over $sink_slew_limit]
+}
+set figures [format "insertion %.1f ps, skew %.1f ps, transition %.1f ps (%.1f ps at a register or macro)" \
+    $latency $skew $slew $sink_slew]
 if {[llength $misses]} {
     puts "$verdict FAIL: $figures; [join $misses {, }]"
     exit 1

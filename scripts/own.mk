@@ -31,7 +31,7 @@ reset-xcheck:
 clock-report:
 	mkdir -p $(OWN_LOGS)
 	status=0; \
-	for corner in SS FF; do \
+	for corner in SS TT FF; do \
 		for mode in func shift; do \
 			DATABASE=$(OWN_DATABASE) CORNER=$$corner MODE=$$mode $(OWN_OPENROAD) scripts/clock_report.tcl \
 				> $(OWN_LOGS)/clock_report_$${mode}_$$corner.log 2>&1 || status=1; \
