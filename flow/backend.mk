@@ -59,9 +59,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/klayout.lyt
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 # LAYOUT PICTURE
+# OpenROAD lists the cells by unit, the macros and the routed clock trunk of the final database, and KLayout draws
+# them. KLayout runs with a Qt application on the offscreen platform, since its text is written by Qt.
 layout-picture: $(REPORTS)/layout.png
-$(REPORTS)/layout.png: $(RESULTS)/6_final.gds flow/backend_picture.py
-	mkdir -p $(REPORTS)
-	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd picture=$@ -r flow/backend_picture.py
+$(REPORTS)/layout.png: $(RESULTS)/6_final.odb flow/backend_picture_shapes.py flow/backend_picture.py
+	mkdir -p $(LOGS) $(REPORTS)
+	DATABASE=$< SHAPES=$(BUILD)/layout_shapes.txt openroad -python -no_init -threads 1 -exit \
+		flow/backend_picture_shapes.py 2>&1 | tee $(LOGS)/layout_picture.log
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd shapes=$(BUILD)/layout_shapes.txt -rd database=$< -rd picture=$@ \
+		-r flow/backend_picture.py 2>&1 | tee -a $(LOGS)/layout_picture.log
 
 backend: gds layout-picture $(RESULTS)/1_synth.v

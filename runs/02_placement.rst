@@ -8,6 +8,9 @@ placement).
 .. image:: placed_lanes3.png
    :width: 480
 
+The picture was drawn by scripts/layout_picture.py (KLayout, LAYOUT set to the placed
+DEF, PICTURE to the PNG).
+
 The die is 297 x 297 µm with a core of 294.84 µm square. Utilization of cells, taps
 and macros is 52.1% at the floorplan and 53.2% after repair. The macros stand in the
 two planned rows with 13.2 µm channels, the logic fills the 126.8 µm band, and the
