@@ -9,11 +9,12 @@ OWN_OPENROAD := openroad -no_init -threads 4 -exit
 
 OWN_SPEF ?= build/flow/results/6_final.spef
 
-.PHONY: own-checks own-faults scan-shift reset-xcheck clock-report trunk-share vt-share idle-power aged-final
+.PHONY: own-checks own-faults scan-shift reset-xcheck gate-reset clock-report trunk-share vt-share idle-power \
+	aged-final
 
 own-checks:
 	status=0; \
-	for check in scan-shift reset-xcheck clock-report trunk-share vt-share idle-power aged-final; do \
+	for check in scan-shift reset-xcheck gate-reset clock-report trunk-share vt-share idle-power aged-final; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -26,6 +27,27 @@ reset-xcheck:
 	mkdir -p $(OWN_LOGS)
 	set -o pipefail; scripts/reset_xcheck rtl 2>&1 | tee $(OWN_LOGS)/reset_xcheck_rtl.log
 	set -o pipefail; DATABASE=$(OWN_DATABASE) scripts/reset_xcheck netlist 2>&1 | tee $(OWN_LOGS)/reset_xcheck_netlist.log
+
+# Every gated flop that a domain reset forces must sit behind gates that the reset opens. The synthesized netlist is
+# read as it is, and the final netlist is written from a copy of the database. rsqrt.accept_operand has no reset: its
+# D is constant in reset only because no grant is given then, and its enable, any grant, is held low as in the RTL.
+OWN_GATE_RESET := build/own/gate_reset
+GATE_RESET_CHECK := scripts/gate_reset_check --held rsqrt.accept_operand
+
+gate-reset:
+	mkdir -p $(OWN_LOGS) $(OWN_GATE_RESET)
+	rm -f $(OWN_GATE_RESET)/final.v
+	status=0; \
+	cp $(OWN_DATABASE) $(OWN_GATE_RESET)/design.odb && \
+		DATABASE=$(OWN_GATE_RESET)/design.odb NETLIST=$(OWN_GATE_RESET)/final.v $(OWN_OPENROAD) \
+		scripts/write_netlist.tcl > $(OWN_GATE_RESET)/netlist.log 2>&1 || status=1; \
+	for netlist in build/flow/1_synth.v $(OWN_GATE_RESET)/final.v; do \
+		log=$(OWN_LOGS)/gate_reset_$$(basename $$netlist .v).log; \
+		$(GATE_RESET_CHECK) $$netlist > $$log 2>&1 || status=1; \
+		grep -E "^(MISS|UNDECIDED|held register|flops|GATE RESET)" $$log || \
+			{ echo "GATE RESET CHECK FAIL: no verdict on $$netlist"; status=1; }; \
+	done; \
+	exit $$status
 
 # One corner is loaded in each session.
 clock-report:
@@ -75,6 +97,15 @@ own-faults: $(OWN_STOCK)
 	grep -q "^chain 3: MISS" $(OWN_LOGS)/fault_scan_shift.log
 	! PATCH=tests/cases/reset_xcheck_bvalid.patch scripts/reset_xcheck rtl > $(OWN_LOGS)/fault_reset_xcheck.log 2>&1
 	grep -q "^MISS s_axi_bvalid" $(OWN_LOGS)/fault_reset_xcheck.log
+	mkdir -p build/own/faults
+	rm -f build/own/faults/gate_reset.v
+	cp $(OWN_DATABASE) build/own/faults/gate_reset.odb
+	PATCH=tests/cases/gate_reset_closed_gate.tcl DATABASE=build/own/faults/gate_reset.odb \
+		NETLIST=build/own/faults/gate_reset.v $(OWN_OPENROAD) scripts/write_netlist.tcl \
+		> build/own/faults/gate_reset_netlist.log 2>&1
+	! $(GATE_RESET_CHECK) build/own/faults/gate_reset.v > $(OWN_LOGS)/fault_gate_reset.log 2>&1
+	grep -q '^MISS lane\[0\]\.solver/rsq_req.* gate fault_gate reset core_reset, enable held 0' \
+		$(OWN_LOGS)/fault_gate_reset.log
 	! DATABASE=$(OWN_STOCK) CORNER=SS MODE=func $(OWN_OPENROAD) scripts/clock_report.tcl \
 		> $(OWN_LOGS)/fault_clock_report.log 2>&1
 	grep -q "^CLOCK REPORT func SS FAIL: insertion" $(OWN_LOGS)/fault_clock_report.log
