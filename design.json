@@ -1,7 +1,6 @@
 {
   "top": "mmse_solver",
   "files": [
-    "rtl/mmse_clock_gate.sv",
     "rtl/mmse_sram_256x128.sv",
     "rtl/mmse_cmac.sv",
     "rtl/mmse_lane.sv",

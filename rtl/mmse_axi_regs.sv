@@ -3,6 +3,7 @@ module mmse_axi_regs #(
   parameter int LANES = 4
 ) (
   input  logic        clk,
+  input  logic        run,
   input  logic        rst,
   input  logic        core_reset,
 
@@ -90,29 +91,31 @@ module mmse_axi_regs #(
   assign response_next = write_fire | (s_axi_bvalid & ~s_axi_bready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      address_held <= 1'b0;
-      data_held <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      awready_registered <= 1'b1;
-      wready_registered <= 1'b1;
-    end else begin
-      address_held <= address_next;
-      data_held <= data_next;
-      s_axi_bvalid <= response_next;
-      awready_registered <= ~address_next & ~response_next;
-      wready_registered <= ~data_next & ~response_next;
+    if (run) begin
+      if (rst) begin
+        address_held <= 1'b0;
+        data_held <= 1'b0;
+        s_axi_bvalid <= 1'b0;
+        awready_registered <= 1'b1;
+        wready_registered <= 1'b1;
+      end else begin
+        address_held <= address_next;
+        data_held <= data_next;
+        s_axi_bvalid <= response_next;
+        awready_registered <= ~address_next & ~response_next;
+        wready_registered <= ~data_next & ~response_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_axi_awvalid & s_axi_awready) begin
+    if (run & s_axi_awvalid & s_axi_awready) begin
       write_index <= s_axi_awaddr[11:2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s_axi_wvalid & s_axi_wready) begin
+    if (run & s_axi_wvalid & s_axi_wready) begin
       write_value <= s_axi_wdata;
       write_strobe <= s_axi_wstrb;
     end
@@ -130,28 +133,32 @@ module mmse_axi_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s_axi_bresp <= OKAY;
-    end else if (write_fire) begin
-      s_axi_bresp <= write_mapped ? OKAY : SLVERR;
+    if (run) begin
+      if (rst) begin
+        s_axi_bresp <= OKAY;
+      end else if (write_fire) begin
+        s_axi_bresp <= write_mapped ? OKAY : SLVERR;
+      end
     end
   end
 
   logic [31:0] scratch;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      scratch <= 32'd0;
-      strobe_wait <= 16'd1024;
-    end else if (write_fire) begin
-      for (int b = 0; b < 4; b++) begin
-        if ((write_index == SCRATCH) & write_strobe[b]) begin
-          scratch[8*b +: 8] <= write_value[8*b +: 8];
+    if (run) begin
+      if (rst) begin
+        scratch <= 32'd0;
+        strobe_wait <= 16'd1024;
+      end else if (write_fire) begin
+        for (int b = 0; b < 4; b++) begin
+          if ((write_index == SCRATCH) & write_strobe[b]) begin
+            scratch[8*b +: 8] <= write_value[8*b +: 8];
+          end
         end
-      end
-      for (int b = 0; b < 2; b++) begin
-        if ((write_index == STROBE_WAIT) & write_strobe[b]) begin
-          strobe_wait[8*b +: 8] <= write_value[8*b +: 8];
+        for (int b = 0; b < 2; b++) begin
+          if ((write_index == STROBE_WAIT) & write_strobe[b]) begin
+            strobe_wait[8*b +: 8] <= write_value[8*b +: 8];
+          end
         end
       end
     end
@@ -159,12 +166,14 @@ module mmse_axi_regs #(
 
   // The clear is a one-cycle pulse here, so the core domain sees it for two of its cycles.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      counter_clear <= 5'd0;
-    end else if (write_fire & (write_index == COUNTER_CLEAR) & write_strobe[0]) begin
-      counter_clear <= write_value[4:0];
-    end else begin
-      counter_clear <= 5'd0;
+    if (run) begin
+      if (rst) begin
+        counter_clear <= 5'd0;
+      end else if (write_fire & (write_index == COUNTER_CLEAR) & write_strobe[0]) begin
+        counter_clear <= write_value[4:0];
+      end else begin
+        counter_clear <= 5'd0;
+      end
     end
   end
 
@@ -178,19 +187,21 @@ module mmse_axi_regs #(
   assign read_response_next = read_held | (s_axi_rvalid & ~s_axi_rready);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_held <= 1'b0;
-      s_axi_rvalid <= 1'b0;
-      arready_registered <= 1'b1;
-    end else begin
-      read_held <= read_next;
-      s_axi_rvalid <= read_response_next;
-      arready_registered <= ~read_next & ~read_response_next;
+    if (run) begin
+      if (rst) begin
+        read_held <= 1'b0;
+        s_axi_rvalid <= 1'b0;
+        arready_registered <= 1'b1;
+      end else begin
+        read_held <= read_next;
+        s_axi_rvalid <= read_response_next;
+        arready_registered <= ~read_next & ~read_response_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_next) begin
+    if (run & read_next) begin
       read_index <= s_axi_araddr[11:2];
     end
   end
@@ -222,16 +233,18 @@ module mmse_axi_regs #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_held) begin
+    if (run & read_held) begin
       s_axi_rdata <= read_value;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      s_axi_rresp <= OKAY;
-    end else if (read_held) begin
-      s_axi_rresp <= read_mapped ? OKAY : SLVERR;
+    if (run) begin
+      if (rst) begin
+        s_axi_rresp <= OKAY;
+      end else if (read_held) begin
+        s_axi_rresp <= read_mapped ? OKAY : SLVERR;
+      end
     end
   end
 

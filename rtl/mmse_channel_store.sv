@@ -3,7 +3,7 @@ module mmse_channel_store #(
   parameter int LANES = 4
 ) (
   input  logic                clk,
-  input  logic                port_clk,
+  input  logic                run,
   input  logic                rst,
 
   input  logic                ch_valid,
@@ -42,24 +42,26 @@ module mmse_channel_store #(
 
   assign accept = ch_valid & ch_ready;
 
-  always_ff @(posedge port_clk) begin
-    if (rst) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= accept;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        beat_valid <= 1'b0;
+      end else begin
+        beat_valid <= accept;
+      end
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    if (accept) begin
+  always_ff @(posedge clk) begin
+    if (run & accept) begin
       beat_first <= ch_first;
       beat_last <= ch_last;
       port_data <= ch_data;
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    if (accept & ch_first) begin
+  always_ff @(posedge clk) begin
+    if (run & accept & ch_first) begin
       beat_sigma2 <= sigma2;
     end
   end
@@ -109,17 +111,19 @@ module mmse_channel_store #(
 
   assign count_next = queue_count - {1'b0, pop} + {1'b0, beat_valid};
 
-  always_ff @(posedge port_clk) begin
-    if (rst) begin
-      queue_count <= 2'd0;
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
-      ch_ready <= 1'b0;
-    end else begin
-      queue_count <= count_next;
-      write_pointer <= beat_valid ? next_pointer(write_pointer) : write_pointer;
-      read_pointer <= pop ? next_pointer(read_pointer) : read_pointer;
-      ch_ready <= ({1'b0, count_next} + {2'd0, accept}) <= 3'(DEPTH - 1);
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        queue_count <= 2'd0;
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
+        ch_ready <= 1'b0;
+      end else begin
+        queue_count <= count_next;
+        write_pointer <= beat_valid ? next_pointer(write_pointer) : write_pointer;
+        read_pointer <= pop ? next_pointer(read_pointer) : read_pointer;
+        ch_ready <= ({1'b0, count_next} + {2'd0, accept}) <= 3'(DEPTH - 1);
+      end
     end
   end
 
@@ -127,33 +131,43 @@ module mmse_channel_store #(
     return (pointer == 2'(DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
   endfunction
 
-  always_ff @(posedge port_clk) begin
-    for (int k = 0; k < DEPTH; k++) begin
-      if (beat_valid & (write_pointer == 2'(k))) begin
-        queue_keep[k] <= beat_keep;
-        queue_tone[k] <= beat_tone;
-        queue_column[k] <= beat_column;
-        queue_data[k] <= port_data;
-      end else if (flush) begin
-        queue_keep[k] <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (beat_valid & (write_pointer == 2'(k))) begin
+          queue_keep[k] <= beat_keep;
+          queue_tone[k] <= beat_tone;
+          queue_column[k] <= beat_column;
+          queue_data[k] <= port_data;
+        end else if (flush) begin
+          queue_keep[k] <= 1'b0;
+        end
       end
     end
   end
 
   // FULL BITS
-  // A clear for a frame error wins over the fourth beat of a tone landing in the same cycle.
-  always_ff @(posedge port_clk) begin
-    if (rst) begin
-      full <= '0;
-    end else begin
-      for (int t = 0; t < TONES; t++) begin
-        if (clear_all | (clear_below & (9'(t) < dispatch_tone))) begin
-          full[t] <= 1'b0;
-        end else if (read & (read_tone == 9'(t))) begin
-          full[t] <= 1'b0;
-        end else if (write & (head_column == 2'd3) & (head_tone == 9'(t))) begin
-          full[t] <= 1'b1;
-        end
+  // A clear for a frame error wins over the fourth beat of a tone landing in the same cycle. All bits load on one
+  // enable, so that synthesis gives them one gate in place of a mux and an ungated clock for each bit.
+  logic [TONES-1:0] full_clear;
+  logic [TONES-1:0] full_set;
+  logic             full_update;
+
+  always_comb begin
+    for (int t = 0; t < TONES; t++) begin
+      full_clear[t] = clear_all | (clear_below & (9'(t) < dispatch_tone)) | (read & (read_tone == 9'(t)));
+      full_set[t] = write & (head_column == 2'd3) & (head_tone == 9'(t));
+    end
+  end
+
+  assign full_update = clear_all | clear_below | read | (write & (head_column == 2'd3));
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        full <= '0;
+      end else if (full_update) begin
+        full <= (full | full_set) & ~full_clear;
       end
     end
   end
@@ -190,16 +204,18 @@ module mmse_channel_store #(
   // LANE LOAD
   logic read_parity;
 
-  always_ff @(posedge port_clk) begin
-    if (rst) begin
-      h_load <= '0;
-    end else begin
-      h_load <= read_lanes;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        h_load <= '0;
+      end else begin
+        h_load <= read_lanes;
+      end
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    if (read) begin
+  always_ff @(posedge clk) begin
+    if (run & read) begin
       read_parity <= read_tone[0];
     end
   end

@@ -1,6 +1,7 @@
 // Two-stage complex multiply and accumulate of the solver lane.
 module mmse_cmac (
   input  logic        clk,
+  input  logic        run = 1'b1,            // lane activity, high when the MAC stands alone
   input  logic        rst,
   input  logic        issue,                 // operands valid in this cycle
   input  logic [17:0] a_real,
@@ -43,15 +44,17 @@ module mmse_cmac (
   logic        operand_subtract;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      operand_valid <= 1'b0;
-    end else begin
-      operand_valid <= issue;
+    if (run) begin
+      if (rst) begin
+        operand_valid <= 1'b0;
+      end else begin
+        operand_valid <= issue;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (run && issue) begin
       operand_init <= init;
       operand_a_real <= a_real;
       operand_a_imag <= a_imag;
@@ -126,15 +129,17 @@ module mmse_cmac (
   logic        product_carry_imag;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      product_valid <= 1'b0;
-    end else begin
-      product_valid <= operand_valid;
+    if (run) begin
+      if (rst) begin
+        product_valid <= 1'b0;
+      end else begin
+        product_valid <= operand_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (operand_valid) begin
+    if (run && operand_valid) begin
       product_init <= operand_init;
       product_first_high <= first_high ^ {28{negate_first}};
       product_first_low <= first_low ^ {27{negate_first}};
@@ -148,7 +153,7 @@ module mmse_cmac (
   end
 
   always_ff @(posedge clk) begin
-    if (operand_valid && operand_init) begin
+    if (run && operand_valid && operand_init) begin
       product_base_real <= base_real;
       product_base_imag <= base_imag;
       product_carry_real <= base_carry_real;
@@ -192,7 +197,7 @@ module mmse_cmac (
                   + correction_imag;
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
+    if (run && product_valid) begin
       accumulator_real <= sum_real;
       accumulator_imag <= sum_imag;
     end

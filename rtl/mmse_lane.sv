@@ -1,6 +1,7 @@
 // Solver lane that works one tone at a time on one complex MAC, run by a generated schedule ROM.
 module mmse_lane (
   input  logic         clk,
+  input  logic         run = 1'b1,              // lane activity, high when the lane stands alone
   input  logic         rst,
   input  logic         start,
   input  logic [8:0]   start_tone,
@@ -289,32 +290,36 @@ module mmse_lane (
   assign issue = word.issue && advance;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      busy <= 1'b0;
-      w_req <= 1'b0;
-      position <= '0;
-      word <= IDLE_WORD;
-    end else if (start && !busy) begin
-      busy <= 1'b1;
-      position <= position_next;
-      word <= word_next;
-    end else if (advance) begin
-      position <= position_next;
-      word <= word_next;
-      w_req <= position_next == 8'(WEIGHT_REQUEST);
-    end else if (w_req && w_grant) begin
-      busy <= 1'b0;
-      w_req <= 1'b0;
+    if (run) begin
+      if (rst) begin
+        busy <= 1'b0;
+        w_req <= 1'b0;
+        position <= '0;
+        word <= IDLE_WORD;
+      end else if (start && !busy) begin
+        busy <= 1'b1;
+        position <= position_next;
+        word <= word_next;
+      end else if (advance) begin
+        position <= position_next;
+        word <= word_next;
+        w_req <= position_next == 8'(WEIGHT_REQUEST);
+      end else if (w_req && w_grant) begin
+        busy <= 1'b0;
+        w_req <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      result_count <= '0;
-    end else if (start && !busy) begin
-      result_count <= '0;
-    end else if (rsq_valid) begin
-      result_count <= result_count + 2'd1;
+    if (run) begin
+      if (rst) begin
+        result_count <= '0;
+      end else if (start && !busy) begin
+        result_count <= '0;
+      end else if (rsq_valid) begin
+        result_count <= result_count + 2'd1;
+      end
     end
   end
 
@@ -330,14 +335,14 @@ module mmse_lane (
   logic [15:0] sigma2;
 
   always_ff @(posedge clk) begin
-    if (start && !busy) begin
+    if (run && start && !busy) begin
       sigma2 <= start_sigma2;
       w_tone <= start_tone;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rsq_valid) begin
+    if (run && rsq_valid) begin
       reciprocal[result_count] <= rsq_mantissa[15:0];
       exponent[result_count] <= rsq_exponent;
     end
@@ -378,15 +383,17 @@ module mmse_lane (
   logic [1:0] issued_pivot;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      issued_valid <= 1'b0;
-    end else begin
-      issued_valid <= issue;
+    if (run) begin
+      if (rst) begin
+        issued_valid <= 1'b0;
+      end else begin
+        issued_valid <= issue;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (run && issue) begin
       issued_init_mode <= word.init_mode;
       issued_last <= word.last;
       issued_dest <= word.dest;
@@ -485,17 +492,19 @@ module mmse_lane (
   logic [1:0] writeback_fine;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      staged_valid <= 1'b0;
-      writeback_valid <= 1'b0;
-    end else begin
-      staged_valid <= issued_valid && issued_last;
-      writeback_valid <= staged_valid;
+    if (run) begin
+      if (rst) begin
+        staged_valid <= 1'b0;
+        writeback_valid <= 1'b0;
+      end else begin
+        staged_valid <= issued_valid && issued_last;
+        writeback_valid <= staged_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issued_valid && issued_last) begin
+    if (run && issued_valid && issued_last) begin
       staged_diagonal <= issued_shift_mode == SHIFT_GRAM_DIAGONAL;
       staged_weight <= issued_shift_mode == SHIFT_SCALE_WEIGHT || issued_shift_mode == SHIFT_SCALE_BACK;
       staged_dest <= issued_dest;
@@ -505,7 +514,7 @@ module mmse_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (staged_valid) begin
+    if (run && staged_valid) begin
       writeback_diagonal <= staged_diagonal;
       writeback_weight <= staged_weight;
       writeback_dest <= staged_dest;
@@ -520,6 +529,7 @@ module mmse_lane (
 
   mmse_cmac cmac (
     .clk              (clk),
+    .run              (run),
     .rst              (rst),
     .issue            (issue),
     .a_real           (operand_a[17:0]),
@@ -616,47 +626,57 @@ module mmse_lane (
 
   // CONTEXT WRITE
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      if (h_load) begin
-        x_real[entry] <= {{2{h_data[32*entry+15]}}, h_data[32*entry +: 16]};
-        x_imag[entry] <= {{2{h_data[32*entry+31]}}, h_data[32*entry+16 +: 16]};
-      end else if (writeback_valid && writeback_dest == 5'(entry)) begin
-        x_real[entry] <= result_real;
-        x_imag[entry] <= result_imag;
+    if (run) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        if (h_load) begin
+          x_real[entry] <= {{2{h_data[32*entry+15]}}, h_data[32*entry +: 16]};
+          x_imag[entry] <= {{2{h_data[32*entry+31]}}, h_data[32*entry+16 +: 16]};
+        end else if (writeback_valid && writeback_dest == 5'(entry)) begin
+          x_real[entry] <= result_real;
+          x_imag[entry] <= result_imag;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 6; entry++) begin
-      if (writeback_valid && writeback_dest == O10 + 5'(entry)) begin
-        o_real[entry] <= result_real;
-        o_imag[entry] <= result_imag;
+    if (run) begin
+      for (int entry = 0; entry < 6; entry++) begin
+        if (writeback_valid && writeback_dest == O10 + 5'(entry)) begin
+          o_real[entry] <= result_real;
+          o_imag[entry] <= result_imag;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (writeback_valid && writeback_dest == D0 + 5'(entry)) begin
-        diagonal[entry] <= result_real;
+    if (run) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (writeback_valid && writeback_dest == D0 + 5'(entry)) begin
+          diagonal[entry] <= result_real;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (writeback_valid && writeback_diagonal && writeback_dest == D0 + 5'(entry)) begin
-        scale[entry] <= diagonal_scale;
+    if (run) begin
+      for (int entry = 0; entry < 4; entry++) begin
+        if (writeback_valid && writeback_diagonal && writeback_dest == D0 + 5'(entry)) begin
+          scale[entry] <= diagonal_scale;
+        end
       end
     end
   end
 
   // WEIGHT OUTPUT
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      if (writeback_valid && writeback_weight && writeback_dest == 5'(entry)) begin
-        w_data[32*entry +: 32] <= {weight_imag, weight_real};
+    if (run) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        if (writeback_valid && writeback_weight && writeback_dest == 5'(entry)) begin
+          w_data[32*entry +: 32] <= {weight_imag, weight_real};
+        end
       end
     end
   end

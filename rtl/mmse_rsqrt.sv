@@ -3,6 +3,7 @@ module mmse_rsqrt #(
   parameter int LANES = 4
 ) (
   input  logic                  clk,
+  input  logic                  run = 1'b1,   // activity of the unit, high when it stands alone
   input  logic                  rst,
   input  logic [LANES-1:0]      req,
   input  logic [LANES*18-1:0]   operand,
@@ -16,17 +17,19 @@ module mmse_rsqrt #(
   logic [LANES-1:0] stage_lanes [0:5];  // one-hot lane of the item in each stage
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int k = 0; k <= 5; k++) begin
-        stage_lanes[k] <= '0;
+    if (run) begin
+      if (rst) begin
+        for (int k = 0; k <= 5; k++) begin
+          stage_lanes[k] <= '0;
+        end
+        valid <= '0;
+      end else begin
+        stage_lanes[0] <= grant;
+        for (int k = 1; k <= 5; k++) begin
+          stage_lanes[k] <= stage_lanes[k-1];
+        end
+        valid <= stage_lanes[5];
       end
-      valid <= '0;
-    end else begin
-      stage_lanes[0] <= grant;
-      for (int k = 1; k <= 5; k++) begin
-        stage_lanes[k] <= stage_lanes[k-1];
-      end
-      valid <= stage_lanes[5];
     end
   end
 
@@ -50,7 +53,7 @@ module mmse_rsqrt #(
   assign selected_positive = !selected[17] && (selected[16:0] != '0);
 
   always_ff @(posedge clk) begin
-    if (|grant) begin
+    if (run && (|grant)) begin
       accept_operand <= selected_positive ? selected[16:0] : 17'd1;
     end
   end
@@ -221,7 +224,7 @@ module mmse_rsqrt #(
   end
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[0]) begin
+    if (run && (|stage_lanes[0])) begin
       seed <= {1'b1, seed_low};
       seed_value <= normal_value;
       seed_exponent <= normal_exponent + {4'd0, normal_unity};
@@ -244,7 +247,7 @@ module mmse_rsqrt #(
   assign partial_product = seed_value * seed;
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[1]) begin
+    if (run && (|stage_lanes[1])) begin
       partial <= 23'(partial_product >> 5);
       partial_seed <= seed;
       partial_exponent <= seed_exponent;
@@ -256,7 +259,7 @@ module mmse_rsqrt #(
   assign square_product = partial * partial_seed;
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[2]) begin
+    if (run && (|stage_lanes[2])) begin
       residual <= 17'(square_product >> 10);
       residual_seed <= partial_seed;
       residual_exponent <= partial_exponent;
@@ -277,7 +280,7 @@ module mmse_rsqrt #(
   assign coarse_square = coarse * coarse;
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[3]) begin
+    if (run && (|stage_lanes[3])) begin
       correction <= residual - 17'(coarse_square >> 7) - 17'(coarse_square >> 8);
       correction_seed <= residual_seed;
       correction_exponent <= residual_exponent;
@@ -299,7 +302,7 @@ module mmse_rsqrt #(
   assign product_next = seed_signed * correction_signed;
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[4]) begin
+    if (run && (|stage_lanes[4])) begin
       product <= product_next;
       product_seed <= correction_seed;
       product_exponent <= correction_exponent;
@@ -313,7 +316,7 @@ module mmse_rsqrt #(
   assign rounded = {1'b0, product_seed, 23'h010000} - {{7{product[27]}}, product};
 
   always_ff @(posedge clk) begin
-    if (|stage_lanes[5]) begin
+    if (run && (|stage_lanes[5])) begin
       mantissa <= product_unity ? 18'h10000 : 18'(rounded >> 17);
       exponent <= product_exponent;
     end

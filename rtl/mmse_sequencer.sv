@@ -3,6 +3,7 @@ module mmse_sequencer #(
   parameter int LANES = 4
 ) (
   input  logic                clk,
+  input  logic                run,
   input  logic                rst,
 
   input  logic                beat_valid,
@@ -119,25 +120,29 @@ module mmse_sequencer #(
 
   // FRAME TRACKING
   always_ff @(posedge clk) begin
-    if (rst) begin
-      in_frame <= 1'b0;
-      beat_count <= 11'd0;
-      frame_parity <= 1'b0;
-      frame_good <= 1'b0;
-    end else if (belongs) begin
-      in_frame <= ~(ends_good | ends_bad);
-      beat_count <= beat_index + 11'd1;
-      frame_parity <= beat_parity;
-      frame_good <= ends_good;
+    if (run) begin
+      if (rst) begin
+        in_frame <= 1'b0;
+        beat_count <= 11'd0;
+        frame_parity <= 1'b0;
+        frame_good <= 1'b0;
+      end else if (belongs) begin
+        in_frame <= ~(ends_good | ends_bad);
+        beat_count <= beat_index + 11'd1;
+        frame_parity <= beat_parity;
+        frame_good <= ends_good;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sigma2_entry[0] <= 16'd0;
-      sigma2_entry[1] <= 16'd0;
-    end else if (frame_start) begin
-      sigma2_entry[beat_parity] <= beat_sigma2;
+    if (run) begin
+      if (rst) begin
+        sigma2_entry[0] <= 16'd0;
+        sigma2_entry[1] <= 16'd0;
+      end else if (frame_start) begin
+        sigma2_entry[beat_parity] <= beat_sigma2;
+      end
     end
   end
 
@@ -164,49 +169,55 @@ module mmse_sequencer #(
   assign dispatch_stall = dispatch_due & ~lane_free;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      dispatch_parity <= 1'b0;
-      dispatch_pointer <= 9'd0;
-      lane_pointer <= 3'd0;
-    end else if (abort) begin
-      dispatch_pointer <= 9'd0;
-      lane_pointer <= 3'd0;
-    end else if (dispatch) begin
-      if (dispatch_pointer == LAST_TONE) begin
-        dispatch_parity <= ~dispatch_parity;
+    if (run) begin
+      if (rst) begin
+        dispatch_parity <= 1'b0;
         dispatch_pointer <= 9'd0;
         lane_pointer <= 3'd0;
-      end else begin
-        dispatch_pointer <= dispatch_pointer + 9'd1;
-        lane_pointer <= (lane_pointer == 3'(LANES - 1)) ? 3'd0 : lane_pointer + 3'd1;
+      end else if (abort) begin
+        dispatch_pointer <= 9'd0;
+        lane_pointer <= 3'd0;
+      end else if (dispatch) begin
+        if (dispatch_pointer == LAST_TONE) begin
+          dispatch_parity <= ~dispatch_parity;
+          dispatch_pointer <= 9'd0;
+          lane_pointer <= 3'd0;
+        end else begin
+          dispatch_pointer <= dispatch_pointer + 9'd1;
+          lane_pointer <= (lane_pointer == 3'(LANES - 1)) ? 3'd0 : lane_pointer + 3'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_count <= 6'(PERIOD);
-    end else if (dispatch) begin
-      slot_count <= 6'd1;
-    end else if (slot_count != 6'(PERIOD)) begin
-      slot_count <= slot_count + 6'd1;
+    if (run) begin
+      if (rst) begin
+        slot_count <= 6'(PERIOD);
+      end else if (dispatch) begin
+        slot_count <= 6'd1;
+      end else if (slot_count != 6'(PERIOD)) begin
+        slot_count <= slot_count + 6'd1;
+      end
     end
   end
 
   // QUEUED SOLVES
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queued <= 2'b00;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (dispatch & (dispatch_pointer == LAST_TONE) & (dispatch_parity == 1'(p))) begin
-          queued[p] <= 1'b0;
-        end
-        if (any_error & (beat_parity == 1'(p))) begin
-          queued[p] <= 1'b0;
-        end
-        if (frame_start & ~ends_bad & (beat_parity == 1'(p))) begin
-          queued[p] <= 1'b1;
+    if (run) begin
+      if (rst) begin
+        queued <= 2'b00;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (dispatch & (dispatch_pointer == LAST_TONE) & (dispatch_parity == 1'(p))) begin
+            queued[p] <= 1'b0;
+          end
+          if (any_error & (beat_parity == 1'(p))) begin
+            queued[p] <= 1'b0;
+          end
+          if (frame_start & ~ends_bad & (beat_parity == 1'(p))) begin
+            queued[p] <= 1'b1;
+          end
         end
       end
     end
@@ -214,33 +225,37 @@ module mmse_sequencer #(
 
   // LANE START
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start <= '0;
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        start[i] <= dispatch & lane_select[i];
+    if (run) begin
+      if (rst) begin
+        start <= '0;
+      end else begin
+        for (int i = 0; i < LANES; i++) begin
+          start[i] <= dispatch & lane_select[i];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dispatch) begin
+    if (run & dispatch) begin
       start_tone <= dispatch_pointer;
       start_sigma2 <= sigma2_entry[dispatch_parity];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      lane_parity <= '0;
-      lane_discard <= '0;
-    end else begin
-      for (int i = 0; i < LANES; i++) begin
-        if (dispatch & lane_select[i]) begin
-          lane_parity[i] <= dispatch_parity;
-          lane_discard[i] <= 1'b0;
-        end else if (abort & (lane_parity[i] == dispatch_parity)) begin
-          lane_discard[i] <= 1'b1;
+    if (run) begin
+      if (rst) begin
+        lane_parity <= '0;
+        lane_discard <= '0;
+      end else begin
+        for (int i = 0; i < LANES; i++) begin
+          if (dispatch & lane_select[i]) begin
+            lane_parity[i] <= dispatch_parity;
+            lane_discard[i] <= 1'b0;
+          end else if (abort & (lane_parity[i] == dispatch_parity)) begin
+            lane_discard[i] <= 1'b1;
+          end
         end
       end
     end
@@ -274,24 +289,26 @@ module mmse_sequencer #(
   assign completes = granted & (write_count[granted_parity] == LAST_TONE);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      writing <= 2'b00;
-      write_count[0] <= 9'd0;
-      write_count[1] <= 9'd0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (abort & (dispatch_parity == 1'(p))) begin
-          writing[p] <= 1'b0;
-          write_count[p] <= 9'd0;
-        end else begin
-          if (dispatch & (dispatch_parity == 1'(p))) begin
-            writing[p] <= 1'b1;
-          end
-          if (granted & (granted_parity == 1'(p))) begin
-            write_count[p] <= completes ? 9'd0 : write_count[p] + 9'd1;
-          end
-          if (complete_pending & (complete_parity == 1'(p))) begin
+    if (run) begin
+      if (rst) begin
+        writing <= 2'b00;
+        write_count[0] <= 9'd0;
+        write_count[1] <= 9'd0;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (abort & (dispatch_parity == 1'(p))) begin
             writing[p] <= 1'b0;
+            write_count[p] <= 9'd0;
+          end else begin
+            if (dispatch & (dispatch_parity == 1'(p))) begin
+              writing[p] <= 1'b1;
+            end
+            if (granted & (granted_parity == 1'(p))) begin
+              write_count[p] <= completes ? 9'd0 : write_count[p] + 9'd1;
+            end
+            if (complete_pending & (complete_parity == 1'(p))) begin
+              writing[p] <= 1'b0;
+            end
           end
         end
       end
@@ -299,15 +316,17 @@ module mmse_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      complete_pending <= 1'b0;
-    end else begin
-      complete_pending <= completes;
+    if (run) begin
+      if (rst) begin
+        complete_pending <= 1'b0;
+      end else begin
+        complete_pending <= completes;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (completes) begin
+    if (run & completes) begin
       complete_parity <= granted_parity;
     end
   end
@@ -315,34 +334,40 @@ module mmse_sequencer #(
   // SOLVE TIMERS
   // A timer starts at 2 on the last beat, so that it holds the final count in the cycle the last write lands.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      timer_running <= 2'b00;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (ends_good & (beat_parity == 1'(p))) begin
-          timer_running[p] <= 1'b1;
-        end else if (complete_pending & (complete_parity == 1'(p))) begin
-          timer_running[p] <= 1'b0;
+    if (run) begin
+      if (rst) begin
+        timer_running <= 2'b00;
+      end else begin
+        for (int p = 0; p < 2; p++) begin
+          if (ends_good & (beat_parity == 1'(p))) begin
+            timer_running[p] <= 1'b1;
+          end else if (complete_pending & (complete_parity == 1'(p))) begin
+            timer_running[p] <= 1'b0;
+          end
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (ends_good & (beat_parity == 1'(p))) begin
-        solve_timer[p] <= 32'd2;
-      end else if (timer_running[p] & (solve_timer[p] != 32'hFFFF_FFFF)) begin
-        solve_timer[p] <= solve_timer[p] + 32'd1;
+    if (run) begin
+      for (int p = 0; p < 2; p++) begin
+        if (ends_good & (beat_parity == 1'(p))) begin
+          solve_timer[p] <= 32'd2;
+        end else if (timer_running[p] & (solve_timer[p] != 32'hFFFF_FFFF)) begin
+          solve_timer[p] <= solve_timer[p] + 32'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      solve_cycles <= 32'd0;
-    end else if (complete_pending) begin
-      solve_cycles <= solve_timer[complete_parity];
+    if (run) begin
+      if (rst) begin
+        solve_cycles <= 32'd0;
+      end else if (complete_pending) begin
+        solve_cycles <= solve_timer[complete_parity];
+      end
     end
   end
 
@@ -354,46 +379,54 @@ module mmse_sequencer #(
   assign supersede = granted & ready;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      strobe_registered <= 1'b0;
-    end else begin
-      strobe_registered <= sym_strobe;
+    if (run) begin
+      if (rst) begin
+        strobe_registered <= 1'b0;
+      end else begin
+        strobe_registered <= sym_strobe;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ready <= 1'b0;
-      active_half <= 1'b0;
-      weights_valid <= 1'b0;
-    end else if (complete_pending) begin
-      ready <= 1'b1;
-    end else if (swap) begin
-      ready <= 1'b0;
-      active_half <= ~active_half;
-      weights_valid <= 1'b1;
-    end else if (supersede) begin
-      ready <= 1'b0;
+    if (run) begin
+      if (rst) begin
+        ready <= 1'b0;
+        active_half <= 1'b0;
+        weights_valid <= 1'b0;
+      end else if (complete_pending) begin
+        ready <= 1'b1;
+      end else if (swap) begin
+        ready <= 1'b0;
+        active_half <= ~active_half;
+        weights_valid <= 1'b1;
+      end else if (supersede) begin
+        ready <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      wait_count <= 16'd0;
-    end else if (complete_pending) begin
-      wait_count <= 16'd0;
-    end else if (ready & ~expired) begin
-      wait_count <= wait_count + 16'd1;
+    if (run) begin
+      if (rst) begin
+        wait_count <= 16'd0;
+      end else if (complete_pending) begin
+        wait_count <= 16'd0;
+      end else if (ready & ~expired) begin
+        wait_count <= wait_count + 16'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      swap_hold <= 3'd0;
-    end else if (swap) begin
-      swap_hold <= SWAP_HOLD;
-    end else if (swap_hold != 3'd0) begin
-      swap_hold <= swap_hold - 3'd1;
+    if (run) begin
+      if (rst) begin
+        swap_hold <= 3'd0;
+      end else if (swap) begin
+        swap_hold <= SWAP_HOLD;
+      end else if (swap_hold != 3'd0) begin
+        swap_hold <= swap_hold - 3'd1;
+      end
     end
   end
 
@@ -415,21 +448,25 @@ module mmse_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      if (rst) begin
-        increment_registered[k] <= 4'd0;
-      end else begin
-        increment_registered[k] <= increment[k];
+    if (run) begin
+      for (int k = 0; k < 5; k++) begin
+        if (rst) begin
+          increment_registered[k] <= 4'd0;
+        end else begin
+          increment_registered[k] <= increment[k];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 5; k++) begin
-      if (rst | counter_clear[k]) begin
-        counter[k] <= 32'd0;
-      end else begin
-        counter[k] <= saturating_sum(counter[k], increment_registered[k]);
+    if (run) begin
+      for (int k = 0; k < 5; k++) begin
+        if (rst | counter_clear[k]) begin
+          counter[k] <= 32'd0;
+        end else begin
+          counter[k] <= saturating_sum(counter[k], increment_registered[k]);
+        end
       end
     end
   end

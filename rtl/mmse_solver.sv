@@ -1,4 +1,4 @@
-// MMSE combiner weight solver: reset staging, unit clock gates and unit instances.
+// MMSE combiner weight solver: reset staging, unit activity terms and unit instances.
 module mmse_solver #(
   parameter int LANES = 3
 ) (
@@ -116,62 +116,28 @@ module mmse_solver #(
   logic                 sequencer_active;
   logic                 axi_active;
 
-  // UNIT CLOCK GATES
-  logic [LANES-1:0] lane_clk;
-  logic             rsqrt_clk;
-  logic             port_clk;
-  logic             read_clk;
-  logic             sequencer_clk;
-  logic             axi_gated_clk;
+  // UNIT ACTIVITY
+  // Each term is the outermost enable of every register of its unit, so synthesis folds it into the unit's bank
+  // gates. The domain's registered reset is part of each term, so a synchronous reset acts whatever the unit does.
+  logic [LANES-1:0] lane_run;
+  logic             rsqrt_run;
+  logic             port_run;
+  logic             read_run;
+  logic             sequencer_run;
+  logic             axi_run;
 
-  for (genvar i = 0; i < LANES; i++) begin : lane_gate
-    mmse_clock_gate gate (
-      .clk         (core_clk),
-      .enable      (lane_busy[i] | start[i] | core_reset),
-      .test_enable (scan_en),
-      .gated_clk   (lane_clk[i])
-    );
-  end
-
-  mmse_clock_gate rsqrt_gate (
-    .clk         (core_clk),
-    .enable      ((|lane_busy) | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (rsqrt_clk)
-  );
-
-  mmse_clock_gate port_gate (
-    .clk         (core_clk),
-    .enable      (ch_valid | port_active | (|start) | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  mmse_clock_gate read_gate (
-    .clk         (core_clk),
-    .enable      (comb_rd | read_active | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (read_clk)
-  );
-
-  mmse_clock_gate sequencer_gate (
-    .clk         (core_clk),
-    .enable      (sequencer_active | beat_valid | sym_strobe | (|counter_clear) | core_reset),
-    .test_enable (scan_en),
-    .gated_clk   (sequencer_clk)
-  );
-
-  mmse_clock_gate axi_gate (
-    .clk         (axi_clk),
-    .enable      (axi_active | axi_reset),
-    .test_enable (scan_en),
-    .gated_clk   (axi_gated_clk)
-  );
+  assign lane_run = lane_busy | start | {LANES{core_reset}};
+  assign rsqrt_run = (|lane_busy) | core_reset;
+  assign port_run = ch_valid | port_active | (|start) | core_reset;
+  assign read_run = comb_rd | read_active | core_reset;
+  assign sequencer_run = sequencer_active | beat_valid | sym_strobe | (|counter_clear) | core_reset;
+  assign axi_run = axi_active | axi_reset;
 
   // LANES
   for (genvar i = 0; i < LANES; i++) begin : lane
     mmse_lane solver (
-      .clk          (lane_clk[i]),
+      .clk          (core_clk),
+      .run          (lane_run[i]),
       .rst          (core_reset),
       .start        (start[i]),
       .start_tone   (start_tone),
@@ -195,7 +161,8 @@ module mmse_solver #(
   mmse_rsqrt #(
     .LANES (LANES)
   ) rsqrt (
-    .clk      (rsqrt_clk),
+    .clk      (core_clk),
+    .run      (rsqrt_run),
     .rst      (core_reset),
     .req      (rsq_req),
     .operand  (rsq_operand),
@@ -210,7 +177,7 @@ module mmse_solver #(
     .LANES (LANES)
   ) channel_store (
     .clk           (core_clk),
-    .port_clk      (port_clk),
+    .run           (port_run),
     .rst           (core_reset),
     .ch_valid      (ch_valid),
     .ch_ready      (ch_ready),
@@ -241,7 +208,7 @@ module mmse_solver #(
     .LANES (LANES)
   ) weight_store (
     .clk           (core_clk),
-    .read_clk      (read_clk),
+    .run           (read_run),
     .rst           (core_reset),
     .w_req         (w_req),
     .w_tone        (w_tone),
@@ -262,7 +229,8 @@ module mmse_solver #(
   mmse_sequencer #(
     .LANES (LANES)
   ) sequencer (
-    .clk           (sequencer_clk),
+    .clk           (core_clk),
+    .run           (sequencer_run),
     .rst           (core_reset),
     .beat_valid    (beat_valid),
     .beat_first    (beat_first),
@@ -308,7 +276,8 @@ module mmse_solver #(
   mmse_axi_regs #(
     .LANES (LANES)
   ) axi_regs (
-    .clk           (axi_gated_clk),
+    .clk           (axi_clk),
+    .run           (axi_run),
     .rst           (axi_reset),
     .core_reset    (core_reset_axi),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -346,7 +315,8 @@ module mmse_solver #(
   );
 
   // SCAN
-  // Chains are stitched after synthesis, so the RTL leaves scan_in open and holds scan_out low.
+  // Chains are stitched and the gates' test enables joined to scan_en after synthesis, so the RTL leaves scan_en
+  // and scan_in open and holds scan_out low.
   assign scan_out = 16'd0;
 
 endmodule

@@ -3,7 +3,7 @@ module mmse_weight_store #(
   parameter int LANES = 4
 ) (
   input  logic                 clk,
-  input  logic                 read_clk,
+  input  logic                 run,                    // read pipeline activity
   input  logic                 rst,
 
   input  logic [LANES-1:0]     w_req,
@@ -74,18 +74,22 @@ module mmse_weight_store #(
   logic       half_sampled;
   logic       valid_sampled;
 
-  always_ff @(posedge read_clk) begin
-    if (rst) begin
-      read_sampled <= 1'b0;
-    end else begin
-      read_sampled <= comb_rd;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        read_sampled <= 1'b0;
+      end else begin
+        read_sampled <= comb_rd;
+      end
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    address_sampled <= comb_addr;
-    half_sampled <= active_half;
-    valid_sampled <= weights_valid;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      address_sampled <= comb_addr;
+      half_sampled <= active_half;
+      valid_sampled <= weights_valid;
+    end
   end
 
   // MACROS
@@ -119,37 +123,47 @@ module mmse_weight_store #(
   logic          valid_captured;
   logic [1023:0] captured;
 
-  always_ff @(posedge read_clk) begin
-    if (rst) begin
-      valid_accessed <= 1'b0;
-      valid_captured <= 1'b0;
-    end else begin
-      valid_accessed <= macro_read;
-      valid_captured <= valid_accessed;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        valid_accessed <= 1'b0;
+        valid_captured <= 1'b0;
+      end else begin
+        valid_accessed <= macro_read;
+        valid_captured <= valid_accessed;
+      end
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    half_accessed <= half_sampled;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      half_accessed <= half_sampled;
+    end
   end
 
   for (genvar pair = 0; pair < 8; pair++) begin : capture
-    always_ff @(posedge read_clk) begin
-      captured[128*pair +: 128] <= half_accessed ? read_data[8 + pair] : read_data[pair];
+    always_ff @(posedge clk) begin
+      if (run) begin
+        captured[128*pair +: 128] <= half_accessed ? read_data[8 + pair] : read_data[pair];
+      end
     end
   end
 
   // OUTPUT REGISTERS
-  always_ff @(posedge read_clk) begin
-    if (rst) begin
-      comb_valid <= 1'b0;
-    end else begin
-      comb_valid <= valid_captured;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst) begin
+        comb_valid <= 1'b0;
+      end else begin
+        comb_valid <= valid_captured;
+      end
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    comb_data <= captured;
+  always_ff @(posedge clk) begin
+    if (run) begin
+      comb_data <= captured;
+    end
   end
 
   assign read_active = read_sampled | valid_accessed | valid_captured | comb_valid;
