@@ -15,6 +15,7 @@ module mmse_lane (
   input  logic [17:0]  rsq_mantissa,
   input  logic [4:0]   rsq_exponent,
   output logic         w_req,
+  output logic         w_req_next,
   output logic [8:0]   w_tone,
   output logic [511:0] w_data,
   input  logic         w_grant,
@@ -293,7 +294,6 @@ module mmse_lane (
     if (run) begin
       if (rst) begin
         busy <= 1'b0;
-        w_req <= 1'b0;
         position <= '0;
         word <= IDLE_WORD;
       end else if (start && !busy) begin
@@ -303,12 +303,31 @@ module mmse_lane (
       end else if (advance) begin
         position <= position_next;
         word <= word_next;
-        w_req <= position_next == 8'(WEIGHT_REQUEST);
       end else if (w_req && w_grant) begin
         busy <= 1'b0;
-        w_req <= 1'b0;
       end
     end
+  end
+
+  // WEIGHT REQUEST
+  // The weight store keeps copies of the request beside its write slices, so the next state is an output as well.
+  always_comb begin
+    w_req_next = w_req;
+    if (run) begin
+      if (rst) begin
+        w_req_next = 1'b0;
+      end else if (start && !busy) begin
+        w_req_next = w_req;
+      end else if (advance) begin
+        w_req_next = position_next == 8'(WEIGHT_REQUEST);
+      end else if (w_req && w_grant) begin
+        w_req_next = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_req <= w_req_next;
   end
 
   always_ff @(posedge clk) begin

@@ -76,6 +76,7 @@ module mmse_solver #(
   logic [17:0]          rsq_mantissa;
   logic [4:0]           rsq_exponent;
   logic [LANES-1:0]     w_req;
+  logic [LANES-1:0]     w_req_next;
   logic [LANES*9-1:0]   w_tone;
   logic [LANES*512-1:0] w_data;
   logic [LANES-1:0]     w_grant;
@@ -151,6 +152,7 @@ module mmse_solver #(
       .rsq_mantissa (rsq_mantissa),
       .rsq_exponent (rsq_exponent),
       .w_req        (w_req[i]),
+      .w_req_next   (w_req_next[i]),
       .w_tone       (w_tone[9*i +: 9]),
       .w_data       (w_data[512*i +: 512]),
       .w_grant      (w_grant[i]),
@@ -211,6 +213,7 @@ module mmse_solver #(
     .run           (read_run),
     .rst           (core_reset),
     .w_req         (w_req),
+    .w_req_next    (w_req_next),
     .w_tone        (w_tone),
     .w_data        (w_data),
     .w_grant       (w_grant),

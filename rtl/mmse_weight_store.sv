@@ -7,6 +7,7 @@ module mmse_weight_store #(
   input  logic                 rst,
 
   input  logic [LANES-1:0]     w_req,
+  input  logic [LANES-1:0]     w_req_next,
   input  logic [LANES*9-1:0]   w_tone,
   input  logic [LANES*512-1:0] w_data,
   output logic [LANES-1:0]     w_grant,
@@ -60,11 +61,38 @@ module mmse_weight_store #(
     end
   end
 
+  // WRITE SLICES
+  // Each W row's slice of the write register sits in the band between the north and south pairs of that row, so
+  // each slice, and the tone and half, has a gate of its own. Its enable is the grant worked out again from its own
+  // copy of the lanes' requests, which is registered from their next state and so equals w_req in every cycle.
+  logic [4:0] write_load;
+
+  for (genvar slice = 0; slice < 5; slice++) begin : write_slice
+    logic [LANES-1:0] requests;
+    logic [LANES-1:0] slice_candidates;
+    logic [LANES-1:0] slice_grant;
+
+    (* keep *) always_ff @(posedge clk) begin
+      requests <= w_req_next;
+    end
+
+    assign slice_candidates = requests & write_allowed;
+    assign slice_grant = slice_candidates & ~(slice_candidates - LANES'(1));
+    assign write_load[slice] = (|slice_candidates) & ~(|(slice_grant & write_discard));
+  end
+
+  for (genvar row = 0; row < 4; row++) begin : write_row
+    always_ff @(posedge clk) begin
+      if (write_load[row]) begin
+        write_data[128*row +: 128] <= selected_data[128*row +: 128];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (granted & ~granted_discard) begin
+    if (write_load[4]) begin
       write_half <= ~active_half;
       write_tone <= selected_tone;
-      write_data <= selected_data;
     end
   end
 
@@ -141,9 +169,27 @@ module mmse_weight_store #(
     end
   end
 
+  // READ ACTIVITY COPIES
+  // The capture banks stand in the pair channels and the output registers along the east edge, so each bank and
+  // each 128-bit output slice has its own copy of the activity term and its own gate. A copy is registered from the
+  // valid bits' next state, so it equals run in every cycle, and comb_rd and the reset join it directly, as in run.
+  // The input and valid registers beside the comb_ pins take run itself.
+  logic active_next;
+
+  assign active_next = ~rst & (comb_rd | macro_read | valid_accessed | valid_captured);
+
   for (genvar pair = 0; pair < 8; pair++) begin : capture
+    logic active;
+    logic load;
+
+    (* keep *) always_ff @(posedge clk) begin
+      active <= active_next;
+    end
+
+    assign load = active | comb_rd | rst;
+
     always_ff @(posedge clk) begin
-      if (run) begin
+      if (load) begin
         captured[128*pair +: 128] <= half_accessed ? read_data[8 + pair] : read_data[pair];
       end
     end
@@ -160,9 +206,20 @@ module mmse_weight_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      comb_data <= captured;
+  for (genvar slice = 0; slice < 8; slice++) begin : output_slice
+    logic active;
+    logic load;
+
+    (* keep *) always_ff @(posedge clk) begin
+      active <= active_next;
+    end
+
+    assign load = active | comb_rd | rst;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        comb_data[128*slice +: 128] <= captured[128*slice +: 128];
+      end
     end
   end
 
