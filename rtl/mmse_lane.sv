@@ -383,7 +383,29 @@ module mmse_lane (
   logic [35:0] operand_a;
   logic [35:0] operand_b;
 
-  assign operand_a = read_a(word.a);
+  // The select of operand A fans out to about 800 mux inputs ahead of the pre-adder's carry chain, which missed
+  // setup by 21 ps in the routed layout. It is held in one copy for each six-bit slice of both parts, kept apart in
+  // synthesis, so that each copy drives a third of the mux. The copies take the place of word.a, which is not read.
+  for (genvar slice = 0; slice < 3; slice++) begin : operand_a_select
+    logic [4:0]  select;
+    logic [35:0] operand;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (run) begin
+        if (rst) begin
+          select <= '0;
+        end else if ((start && !busy) || advance) begin
+          select <= word_next.a;
+        end
+      end
+    end
+
+    assign operand = read_a(select);
+  end
+
+  assign operand_a = {operand_a_select[2].operand[35:30], operand_a_select[1].operand[29:24],
+                      operand_a_select[0].operand[23:18], operand_a_select[2].operand[17:12],
+                      operand_a_select[1].operand[11:6], operand_a_select[0].operand[5:0]};
 
   always_comb begin
     if (word.b >= R0) begin
