@@ -10,7 +10,7 @@ OWN_OPENROAD := openroad -no_init -threads 4 -exit
 OWN_SPEF ?= build/flow/results/6_final.spef
 
 .PHONY: own-checks own-faults scan-shift reset-xcheck gate-reset clock-report trunk-share vt-share idle-power \
-	aged-final
+	aged-final gate-enables gate-enables-faults reset-idle-faults
 
 own-checks:
 	status=0; \
@@ -119,3 +119,34 @@ own-faults: $(OWN_STOCK)
 		> $(OWN_LOGS)/fault_aged_timing.log 2>&1
 	grep -q "^AGED TIMING FAIL" $(OWN_LOGS)/fault_aged_timing.log
 	echo "every check failed on its bad input"
+
+# BENCH ON THE RTL
+# Every bench run with the RTL-only checks of the unit gates' activity terms, then RTL copies with one term held high,
+# each named with the term that the check must report.
+GATE_FAULTS := gate_enable_lane0_held:lane_run[0] gate_enable_sequencer_count_pending_held:sequencer_run
+
+gate-enables:
+	mkdir -p $(OWN_LOGS)
+	set -o pipefail; PROBES=1 scripts/bench_rtl 2>&1 | tee $(OWN_LOGS)/gate_enables.log
+
+gate-enables-faults:
+	mkdir -p $(OWN_LOGS)
+	for entry in $(GATE_FAULTS); do \
+		fault=$${entry%%:*}; term=$${entry#*:}; log=$(OWN_LOGS)/fault_$$fault.log; \
+		! PROBES=1 PATCH=tests/cases/$$fault.patch scripts/bench_rtl > $$log 2>&1 || \
+			{ echo "the gate-enable check passed $$fault"; exit 1; }; \
+		grep -F "$$term high" $$log | grep -q "cycles after the last port event of an idle block" || \
+			{ echo "the gate-enable check did not report $$term on $$fault"; tail -n 5 $$log; exit 1; }; \
+		grep -c "^FAIL" $$log | xargs echo "$$fault: failed runs"; \
+	done
+	echo "the gate-enable check failed on every held term"
+
+# A sequencer gate without the reset in its enable stays closed through a reset taken while the sequencer is idle,
+# so its counters keep their values. Only the idle resets of reset_core and reset_both can see it.
+reset-idle-faults:
+	mkdir -p $(OWN_LOGS)
+	! PATCH=tests/cases/reset_idle_sequencer_gate_closed.patch scripts/bench_rtl \
+		> $(OWN_LOGS)/fault_reset_idle.log 2>&1
+	grep -q "SOLVES after an idle core reset reads" build/own/bench_rtl_reset_idle_sequencer_gate_closed/run_*.log
+	grep -q "SOLVES after idle resets of both domains reads" build/own/bench_rtl_reset_idle_sequencer_gate_closed/run_*.log
+	grep "^FAIL" $(OWN_LOGS)/fault_reset_idle.log

@@ -44,6 +44,11 @@ run rsqrt-unit bash tests/unit/rsqrt_test.sh
 # FOUR-STATE RESET
 run reset-xcheck scripts/reset_xcheck rtl
 
+# BENCH ON THE RTL
+run gate-enables make --no-print-directory gate-enables
+run gate-enables-faults make --no-print-directory gate-enables-faults
+run reset-idle-faults make --no-print-directory reset-idle-faults
+
 # FLOW THROUGH PLACEMENT
 run placed-timing make placed-timing
 run aged-timing make aged-timing

@@ -20,6 +20,13 @@ module mmse_solver_tb;
   localparam int SOLVE_LIMIT = 20400;
   localparam int AXI_TIMEOUT = 2000;
   localparam int STROBE_WAIT_RESET = 1024;
+
+  // The longest drain of an idle block follows a strobe that swaps. It is registered in s + 1, swaps at the end of
+  // s + 1 and holds weight writes in s + 2 to s + 5, so the sequencer may be clocked through s + 5. A read in k
+  // leaves the pipeline with comb_valid in k + 4. Every unit's activity term must therefore be low from IDLE_SETTLE
+  // cycles after the last beat, read, strobe, AXI cycle or reset cycle.
+  localparam int IDLE_SETTLE = 6;
+  localparam int IDLE_WATCH = 256;
   localparam logic [31:0] ID_VALUE = 32'h4D4D5345;
 
   // REGISTER MAP
@@ -46,6 +53,7 @@ module mmse_solver_tb;
   localparam int SHADOW_READY_BIT = 2;
   localparam int SOLVE_ACTIVE_BIT = 3;
   localparam int IN_FRAME_BIT = 4;
+  localparam logic [31:0] STATUS_BUSY = 32'(1 << IN_FRAME_BIT | 1 << SOLVE_ACTIVE_BIT | 1 << SHADOW_READY_BIT);
 
   // FRAME ROLES IN tests/cases
   localparam int TYPICAL_FRAMES = 4;
@@ -470,6 +478,7 @@ module mmse_solver_tb;
   int read_gap_percent;
   bit read_random_order;
   int read_next;
+  longint read_once_cycle;       // a single read of pair 0 in this cycle, -1 for none
 
   initial begin
     comb_rd = 1'b0;
@@ -478,9 +487,13 @@ module mmse_solver_tb;
     read_gap_percent = 0;
     read_random_order = 0;
     read_next = 0;
+    read_once_cycle = -1;
     forever begin
       core_step();
-      if (reading && (read_gap_percent == 0 || $urandom_range(99) >= read_gap_percent)) begin
+      if (cycle == read_once_cycle) begin
+        comb_rd = 1'b1;
+        comb_addr = 8'h0;
+      end else if (reading && (read_gap_percent == 0 || $urandom_range(99) >= read_gap_percent)) begin
         comb_rd = 1'b1;
         comb_addr = 8'(read_random_order ? $urandom_range(PAIRS - 1) : read_next);
         read_next = (read_next + 1) % PAIRS;
@@ -587,8 +600,9 @@ module mmse_solver_tb;
     int next = active + 1;
     longint strobe;
     if (next >= swap_order.size() || next >= MAX_SWAPS) begin
-      if (active >= 0) report_mismatch(swap_order[active], address, data, presented);
-      else fail($sformatf("comb_valid high for the read of cycle %0d with no solve expected", presented));
+      if (active >= 0 && weights_valid_model) report_mismatch(swap_order[active], address, data, presented);
+      else fail($sformatf("comb_valid high for the read of cycle %0d with no swap expected since the last core reset",
+                          presented));
       return;
     end
     if (!pair_matches(swap_order[next], address, data)) begin
@@ -1071,6 +1085,17 @@ module mmse_solver_tb;
     expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, STROBE_WAIT_RESET, "STROBE_WAIT after an AXI reset");
   endtask
 
+  // Every core register that the interface gives a reset value, over its whole width.
+  task automatic expect_core_registers_reset(input string after);
+    logic [11:0] address [9] = '{STATUS_ADDRESS, SOLVES_ADDRESS, FRAME_ERRORS_ADDRESS, SUPERSEDED_ADDRESS,
+                                 SWAPS_ADDRESS, STALLS_ADDRESS, SOLVE_CYCLES_ADDRESS, SIGMA2_ADDRESS,
+                                 COUNTER_CLEAR_ADDRESS};
+    string name [9] = '{"STATUS", "SOLVES", "FRAME_ERRORS", "SUPERSEDED", "SWAPS", "STALLS", "SOLVE_CYCLES",
+                        "SIGMA2", "COUNTER_CLEAR"};
+    expect_register(ID_ADDRESS, '1, ID_VALUE, {"ID after ", after});
+    foreach (address[i]) expect_register(address[i], '1, 0, {name[i], " after ", after});
+  endtask
+
   // CONFIGURATION
   int lanes;
   int tone_period;
@@ -1152,6 +1177,118 @@ module mmse_solver_tb;
       fail($sformatf("frame %0d: only %0d of %0d pairs read", swap_order[active], pairs_covered(active), PAIRS));
   endfunction
 
+  // IDLE UNITS
+`ifdef RTL_PROBES
+  // The activity terms are nets of the RTL top that a flat netlist does not keep, so these probes build only with
+  // RTL_PROBES. Lane terms take the low five bits, zero above LANES.
+  localparam int LANE_TERMS = 5;
+  localparam int RSQRT_TERM = 5;
+  localparam int PORT_TERM = 6;
+  localparam int READ_TERM = 7;
+  localparam int SEQUENCER_TERM = 8;
+  localparam int AXI_TERM = 9;
+  logic [9:0] terms_seen;        // terms that were high outside a reset
+
+  function automatic logic [9:0] unit_terms();
+    return {dut.axi_run, dut.sequencer_run, dut.read_run, dut.port_run, dut.rsqrt_run, LANE_TERMS'(dut.lane_run)};
+  endfunction
+
+  function automatic string term_name(input int index);
+    case (index)
+      RSQRT_TERM: return "rsqrt_run";
+      PORT_TERM: return "port_run";
+      READ_TERM: return "read_run";
+      SEQUENCER_TERM: return "sequencer_run";
+      AXI_TERM: return "axi_run";
+      default: return $sformatf("lane_run[%0d]", index);
+    endcase
+  endfunction
+
+  initial begin
+    terms_seen = '0;
+    forever begin
+      @(posedge core_clk);
+      #(sample_ns);
+      if (core_reset_staged && axi_reset_sampled) terms_seen = terms_seen | unit_terms();
+    end
+  end
+`endif
+
+  int idle_checks;
+
+  // Waits until no frame is open, no solve is queued or writing and no half is ready, then presents a beat outside
+  // a frame, a read of pair 0 and a strobe in one cycle and keeps every port quiet for IDLE_WATCH cycles. The beat
+  // is dropped. With swap set, a ready half whose wait has expired must be waiting, and the strobe swaps it in;
+  // otherwise the strobe finds no ready half. ch_ready must stay high throughout.
+  task automatic expect_idle_units(input string where, input bit swap = 0);
+    logic [31:0] data;
+    longint start;
+    longint last;
+    bit ready_low;
+`ifdef RTL_PROBES
+    logic [9:0] terms;
+    logic [9:0] held;
+`endif
+    reading = 0;
+    strobe_always = 0;
+    strobe_every(0, -1);
+    start = cycle;
+`ifdef RTL_PROBES
+    terms_seen[AXI_TERM] = 1'b0;
+`endif
+    forever begin
+      read_register(STATUS_ADDRESS, data);
+      if ((data & STATUS_BUSY) == (swap ? 32'(1 << SHADOW_READY_BIT) : 32'h0)) break;
+      if (cycle - start > 3 * SOLVE_LIMIT) begin
+        fail($sformatf("%s: STATUS still %08h after %0d cycles, so the block never went idle", where, data,
+                       cycle - start));
+        return;
+      end
+      core_steps(64);
+    end
+`ifdef RTL_PROBES
+    if (!terms_seen[AXI_TERM]) fail($sformatf("%s: axi_run stayed low through a STATUS read", where));
+`endif
+
+    last = cycle + 2;
+    read_once_cycle = last;
+    strobe_at(last);
+    wait_until_cycle(last);
+    ch_valid = 1'b1;
+    ch_first = 1'b0;
+    ch_last = 1'b0;
+    ch_data = {$urandom, $urandom, $urandom, $urandom};
+    sigma2 = 16'($urandom);
+    ready_low = 0;
+`ifdef RTL_PROBES
+    held = '0;
+`endif
+    for (int offset = 0; offset < IDLE_WATCH; offset++) begin
+      core_sample();
+      if (!ch_ready && !ready_low) begin
+        fail($sformatf("%s: ch_ready low %0d cycles after the last beat of an idle block", where, offset));
+        ready_low = 1;
+      end
+`ifdef RTL_PROBES
+      terms = unit_terms();
+      if (offset == 0)
+        for (int k = PORT_TERM; k <= SEQUENCER_TERM; k++)
+          if (!terms[k]) fail($sformatf("%s: %s low in the cycle of a beat, read and strobe", where, term_name(k)));
+      if (offset >= IDLE_SETTLE)
+        for (int k = 0; k < 10; k++)
+          if (terms[k] && !held[k]) begin
+            fail($sformatf("%s: %s high %0d cycles after the last port event of an idle block (limit %0d)", where,
+                           term_name(k), offset, IDLE_SETTLE - 1));
+            held[k] = 1'b1;
+          end
+`endif
+      core_step();
+      if (offset == 0) channel_idle();
+    end
+    idle_checks++;
+    note($sformatf("%s: beat, read and strobe in cycle %0d, then %0d quiet cycles", where, last, IDLE_WATCH - 1));
+  endtask
+
   // START AND END
   task automatic start_run();
     core_rst_n = 1'b0;
@@ -1186,6 +1323,7 @@ module mmse_solver_tb;
     poll_gap = 16;
     lanes = 0;
     tone_period = 40;
+    idle_checks = 0;
     for (int i = 0; i < MAX_SENT; i++) begin
       solve_cycles[i] = -1;
       ready_seen[i] = -1;
@@ -1409,44 +1547,109 @@ module mmse_solver_tb;
     expect_register(SCRATCH_ADDRESS, '1, scratch, "SCRATCH after COUNTER_CLEAR");
   endtask
 
+  // RESET WITH EVERY UNIT IDLE
+  // A short frame counts a frame error. Two frames back to back with STROBE_WAIT at 0 and no strobe stall a lane at
+  // the boundary, and the second supersedes the first's ready half. One strobe then swaps the second in, which
+  // leaves every status register off its reset value.
+  task automatic load_status(input int frame_bad, input int frame_first, input int frame_second);
+    logic [31:0] data;
+    longint start;
+    need_frame(frame_bad);
+    need_frame(frame_first);
+    need_frame(frame_second);
+    write_register(STROBE_WAIT_ADDRESS, 32'h0);
+    swap_order.push_back(frame_second);
+    reading = 1;
+    send_frame_beats(frame_bad, 6, 0, 5);
+    send_frame(frame_first);
+    send_frame(frame_second);
+    start = cycle;
+    do begin
+      core_steps(256);
+      read_register(SOLVES_ADDRESS, data);
+      if (cycle - start > 2 * SOLVE_LIMIT) begin
+        fail($sformatf("SOLVES %0d of 2 after %0d cycles", data, cycle - start));
+        finish_run();
+      end
+    end while (data < 2);
+    expect_idle_units("at the swap of the second frame", 1);
+    reading = 1;
+    wait_combiner(swap_order.size() - 1, 2000);
+
+    expect_counters(2, 1, 1, 1);
+    expect_register(STATUS_ADDRESS, 32'h1F, 32'(1 << WEIGHTS_VALID_BIT | 1 << ACTIVE_HALF_BIT),
+                    "STATUS after the second frame was swapped in");
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(frame_second), "SIGMA2 of the second frame");
+    read_register(STALLS_ADDRESS, data);
+    if (data == 0) fail("STALLS is 0 after a boundary between back-to-back solves");
+    read_register(SOLVE_CYCLES_ADDRESS, data);
+    if (data == 0) fail("SOLVE_CYCLES is 0 after two solves");
+  endtask
+
+  // The core domain leaves reset in the cycle after B, and nothing holds a beat, so ch_ready is high from the cycle
+  // after that.
+  task automatic expect_ready_after_reset(input int count);
+    core_sample();
+    while (!core_reset_staged) begin
+      core_step();
+      core_sample();
+    end
+    for (int k = 0; k < count; k++) begin
+      core_step();
+      core_sample();
+      if (!ch_ready) begin
+        fail($sformatf("ch_ready low %0d cycles after the core domain left an idle reset", k + 1));
+        break;
+      end
+    end
+    core_step();
+  endtask
+
   // CORE RESET
   task automatic test_reset_core();
     int frame_a;
     int frame_b;
     int frame_c;
+    int frame_d;
     logic [31:0] data;
     frame_a = typical_frame[0];
     frame_b = typical_frame[1];
     frame_c = typical_frame[2];
+    frame_d = typical_frame[3];
     need_frame(frame_a);
     need_frame(frame_b);
     need_frame(frame_c);
+    need_frame(frame_d);
     read_config();
     channel_garbage = 1;
+
+    // every status register off its reset value, then a core reset with every unit idle
+    load_status(frame_b, frame_a, frame_d);
     write_register(SCRATCH_ADDRESS, 32'hC0DE0001);
     write_register(STROBE_WAIT_ADDRESS, 32'h00000800);
-    swap_order.push_back(frame_a);
-    swap_order.push_back(frame_c);
-    reading = 1;
-    strobe_every(256, cycle + 50);
-
-    // A solved and swapped in
-    send_frame(frame_a);
-    wait_combiner(0, 2 * SOLVE_LIMIT);
-
-    // reset with every unit idle, then an AXI read in its first cycle
-    reading = 0;
-    strobe_every(0, -1);
-    core_steps(40);
+    expect_idle_units("before the idle core reset");
     drive_core_reset(CORE_RESET_CYCLES);
-    expect_core_reset_values();
-    expect_register(SCRATCH_ADDRESS, '1, 32'hC0DE0001, "SCRATCH after a core reset");
-    expect_register(STROBE_WAIT_ADDRESS, 32'hFFFF, 32'h0800, "STROBE_WAIT after a core reset");
+    fork
+      expect_ready_after_reset(16);
+      begin
+        expect_core_reset_values();
+        expect_core_registers_reset("an idle core reset");
+        expect_register(SCRATCH_ADDRESS, '1, 32'hC0DE0001, "SCRATCH after a core reset");
+        expect_register(STROBE_WAIT_ADDRESS, '1, 32'h0800, "STROBE_WAIT after a core reset");
+      end
+    join
+    swap_order.push_back(frame_a);
+    expect_idle_units("after the idle core reset");
+
+    // A solved after the idle reset
     reading = 1;
     strobe_every(256, cycle + 20);
-    core_steps(1200);
+    send_frame(frame_a);
+    wait_combiner(1, 2 * SOLVE_LIMIT);
+    expect_counters(1, 0, 0, 1);
 
     // reset at beat 602 of B with an AXI write in flight; C follows at once
+    swap_order.push_back(frame_c);
     fork
       send_frame(frame_b);
       begin
@@ -1471,7 +1674,7 @@ module mmse_solver_tb;
       end
     join
     expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(frame_c), "SIGMA2 of the frame after the reset");
-    wait_combiner(1, 2 * SOLVE_LIMIT);
+    wait_combiner(2, 2 * SOLVE_LIMIT);
     check_combiner_done();
     expect_counters(1, 0, 0, 1);
   endtask
@@ -1542,17 +1745,41 @@ module mmse_solver_tb;
     need_frame(frame_c);
     read_config();
     expect_core_reset_values();
+    expect_core_registers_reset("power-up");
     expect_axi_reset_values();
+    expect_register(STROBE_WAIT_ADDRESS, '1, STROBE_WAIT_RESET, "STROBE_WAIT after power-up");
+    expect_idle_units("after power-up");
     channel_garbage = 1;
-    swap_order.push_back(frame_a);
-    swap_order.push_back(frame_c);
+
+    // every register of both domains off its reset value, then both resets with every unit idle
+    load_status(frame_b, frame_c, frame_a);
+    write_register(SCRATCH_ADDRESS, 32'hB0B00002);
+    write_register(STROBE_WAIT_ADDRESS, 32'h00000600);
+    expect_idle_units("before the idle resets of both domains");
+    drive_both_resets(CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+    fork
+      expect_ready_after_reset(16);
+      begin
+        read_register(ID_ADDRESS, data);
+        if (data != ID_VALUE) fail("ID read in the first cycle after idle resets of both domains");
+        expect_core_registers_reset("idle resets of both domains");
+        expect_axi_reset_values();
+        expect_register(STROBE_WAIT_ADDRESS, '1, STROBE_WAIT_RESET, "STROBE_WAIT after idle resets of both domains");
+      end
+    join
+    swap_order.push_back(frame_b);
+    expect_idle_units("after the idle resets of both domains");
+
+    // B solved after the idle resets
     reading = 1;
     read_gap_percent = 10;
     strobe_every(256, cycle + 77);
-    send_frame(frame_a);
-    wait_combiner(0, 2 * SOLVE_LIMIT);
+    send_frame(frame_b);
+    wait_combiner(1, 2 * SOLVE_LIMIT);
+    expect_counters(1, 0, 0, 1);
 
     // both at their minimum length at beat 700 of B; B's other beats are dropped
+    swap_order.push_back(frame_c);
     write_register(SCRATCH_ADDRESS, 32'hB0B00001);
     fork
       send_frame(frame_b);
@@ -1570,7 +1797,7 @@ module mmse_solver_tb;
     join
     expect_core_reset_values();
     send_frame(frame_c);
-    wait_combiner(1, 2 * SOLVE_LIMIT);
+    wait_combiner(2, 2 * SOLVE_LIMIT);
     check_combiner_done();
     expect_counters(1, 0, 0, 1);
   endtask
@@ -2052,6 +2279,15 @@ module mmse_solver_tb;
       "frame_flush": test_frame_flush();
       default: fail({"unknown test '", test_name, "'"});
     endcase
+    if (failures == 0) expect_idle_units("end of run");
+`ifdef RTL_PROBES
+    if (swap_order.size() > 0)
+      for (int k = 0; k <= RSQRT_TERM; k++)
+        if ((k < lanes || k == RSQRT_TERM) && !terms_seen[k])
+          fail($sformatf("%s never rose in a run that solved frames", term_name(k)));
+    note($sformatf("activity terms checked in %0d idle stretches", idle_checks));
+    if (idle_checks == 0) fail("no idle stretch was checked");
+`endif
     note({"end of run ", test_name});
     finish_run();
   end
