@@ -4,7 +4,8 @@ mmse_solver design review
 The plan was reviewed before design work by reviewers who had no part in it, working
 concrete cases through it. Rows R1 to R8 are the faults of that review, and rows S1
 to S5 those of a second review of the revised plan. Rows L1 to L3 are faults found
-later, while the units were built. Each fault was shown with a failing case and
+later, while the units were built, and rows C1 to C5 those of a review of the clock
+structure after the first full pass (runs/03). Each fault was shown with a failing case and
 fixed in the plan or the design. Testbench runs are named by their ``+test`` value.
 
 .. list-table::
@@ -170,6 +171,64 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - LANES = 3, which gives 85,157 cells and solve_cycles 19,347 against
        20,400.
      - ``make synth`` (synth_stat.txt) and +test=workload
+   * - C1
+     - With the unit gates gone, the read pipeline's one activity term would make
+       one gate over about 2,380 registers: capture banks at the band ends of eight
+       channels from x = 133 to 273 µm and output registers at the east edge, two
+       of them 286 µm apart. One leg below that gate is then at least 143 µm, about
+       255 ps, against 100 ps for gate and leaf, and its port registers break the
+       58.8 ps port-register skew.
+     - high
+     - The read term is registered once per capture bank and once per slice of the
+       output and address registers, each copy kept apart in synthesis, so that
+       each bank has its own gate beside it.
+     - COVERED_C1
+   * - C2
+     - From clock ports at the middle pair channel of the north edge the farthest
+       sink is 371 to 375 µm away, about 320 µm down the trunk, 193 ps at the
+       0.6 ps/µm measured. A 30 ps balancing chain on that path gives 353 ps
+       against 350.
+     - high
+     - The budget is 30 + 195 + 50 + 50 = 325 ps. Taps are equalized by position
+       and wire length, with no delay chain on the latest path.
+     - COVERED_C2
+   * - C3
+     - Keeping registers off the trunk nets lifts the M6 and M7 share only to the
+       79.7% that buffer-only nets held in the first pass, because gate outputs into
+       leaf buffers, SRAM pair buffers and the axi_clk balancing also drive buffers
+       and count.
+     - high
+     - Every clock net that drives a buffer or gate is routed on M6 and M7 under
+       the non-default rule. Balancing uses tap position and wire length.
+     - COVERED_C3
+   * - C4
+     - A register written with its reset first and its enable second maps to a flop
+       with reset over enable. Gated on its enable alone, it takes the reset only
+       while the enable is high, so a random bit survives a reset taken while its
+       unit is idle. The unit gates, with the reset in their enables, hid this, and
+       the revision removes them.
+     - high
+     - Every gate's enable includes its domain's registered reset, or the register
+       is written with the enable outermost and the reset inside it. A netlist
+       check finds any gated flop whose reset lies outside its gate's enable.
+     - make gate-reset (scripts/gate_reset_check) passes on the synthesized and
+       final netlists of the frozen RTL and on the synthesized netlist after the
+       change, and fails on tests/cases/gate_reset_closed_gate.tcl.
+       +test=reset_core and +test=reset_both (random start) now also take the
+       reset with every unit idle and every data enable low, then read every
+       register with a reset value. Both pass, and both fail on an RTL copy whose
+       sequencer term lacks the reset (make reset-idle-faults). Yosys's clockgate
+       never gates a flop with reset over enable, so the frozen design had no
+       such flop behind a bank gate.
+   * - C5
+     - The idle ratio was read at TT only, while leakage weighs more at SS and 100 C.
+       Sign-off holds register clock pins to 60 ps at TT, which the plan did not
+       name. The bank gates map to an RVT ICGx1, and the axi_clk tree had no budget
+       line.
+     - minor
+     - Idle power is measured at TT and SS, the 60 ps bar at TT is named, gates are
+       LVT and sized for their load, and axi_clk is balanced by tap and wire.
+     - COVERED_C5
 
 Cases that were worked and held include a read in flight across a swap, two strobes
 in a row, the 2:1 edge pairings, shift mode with lockup latches, the write and read

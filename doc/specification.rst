@@ -42,7 +42,7 @@ Units
      - Function
      - Clock
    * - mmse_solver
-     - top: instances, reset staging, unit clock gates
+     - top: instances, reset staging, unit activity terms
      - both
    * - mmse_axi_regs
      - AXI4-Lite slave, control and status registers
@@ -71,9 +71,6 @@ Units
    * - mmse_sram_256x128
      - wrapper of the kit's fakeram_256x128
      - core_clk
-   * - mmse_clock_gate
-     - wrapper of the kit's ICGx1 clock gate
-     - -
 
 Lanes and throughput
 --------------------
@@ -305,6 +302,10 @@ Pipeline
    * - t+4
      - a dependent op can issue
 
+* The operand-A select of the issue stage is held in three registers, one for each
+  six-bit slice of both parts. One register drove 783 multiplexer inputs through
+  five buffers in series ahead of the pre-adder's carry chain, and that path missed
+  setup by 21.0 ps after routing (runs/04).
 * A substitution step hands its result on 4 cycles after its scaling MAC issues
   (limit 6).
 * A dot product starts from its destination register (G', G'_jj, 2^k conj(H) or Y),
@@ -704,8 +705,11 @@ Reset staging
   leaves reset on an axi_clk edge.
 * The AXI ready outputs are their own registers ANDed with the inverse of both
   axi_clk reset flops, so they fall one AXI edge ahead of the core units' reset.
-* Every unit clock gate has its domain's registered reset ORed into its enable, so
-  every register behind it sees the synchronous reset.
+* Every unit's activity term includes its domain's registered reset and is the
+  outermost enable of the unit's registers. A register with a reset is written with
+  the enable outside and the reset inside it, so the gate in front of it opens on
+  reset and the synchronous reset acts whatever the unit was doing (review row C4).
+  make gate-reset checks this on the synthesized and the final netlist.
 * Flops have a synchronous reset or none, because the kit's scan flops have no
   asynchronous reset. Data registers have none, and the control state and valid
   bits beside them have one.
@@ -720,15 +724,15 @@ We require core_rst_n low for at least 8 core cycles and axi_rst_n low for at le
   them, that is for 2 core cycles. A 1-cycle pulse is taken or missed depending on
   its phase.
 * Let A be the first AXI edge that samples core_rst_n low and B the first that
-  samples it high again. The core flop is set from core edge A + 1 to B + 1. The gate
-  latches pass the forced enable in the low phase after A + 1, so every core
+  samples it high again. The core flop is set from core edge A + 1 to B + 1. The bank
+  gates' latches pass the forced enable in the low phase after A + 1, so every core
   register, gated or not, sees the reset at edges A + 2 to B + 1. A 2-cycle reset
   gives two such edges.
 * One edge is enough. Every control flop has a synchronous reset, including the
   valid bits of the lane pipeline, the rsqrt pipeline and the combiner read
   pipeline, so no pipeline has to be flushed over several cycles.
-* axi_rst_n needs 1 AXI cycle. The AXI gate opens in the low phase after the reset
-  flop is set, and the AXI registers reset at the next AXI edge.
+* axi_rst_n needs 1 AXI cycle. The AXI bank gates open in the low phase after the
+  reset flop is set, and the AXI registers reset at the next AXI edge.
 
 The required lengths are four times the need. A simulation at 2 core cycles and 1
 AXI cycle from a random start state passed at both phases of the AXI clock, and a
@@ -749,42 +753,62 @@ enable is scan_en.
 Clock gating
 ~~~~~~~~~~~~
 
-Each unit has one gate high in the tree. Inside a unit, synthesis gates every
-register bank that has an enable, except in the read pipeline, whose registers load
-on every read. An idle block clocks only the trunk, the macros, the weight write
-register and the reset flops, which run on the ungated clocks.
+At most one clock gate lies between a clock port and any register or macro. Each
+unit has an activity term, and the term is the outermost enable of every register of
+the unit, so synthesis folds it into the enables of the unit's bank gates, and
+registers that load on every cycle of a busy unit are gated on the term alone. There
+is no unit gate, and the trunk is not gated. Synthesis makes one ICG for each
+distinct enable net with at least 8 flops (flow/synth.tcl), and joins its test
+enable to scan_en after synthesis. Groups of fewer than 8 flops on one enable, the
+reset flops and the macros run on the ungated clocks. The first full pass had a unit
+gate above every bank gate, and its tree reached 576.8 ps of insertion at SS against
+350 ps (runs/03), which is why the gates were folded.
 
 .. list-table::
    :header-rows: 1
 
-   * - Gate
+   * - Term
      - Clock
-     - Enable (each ORed with the domain's registered reset)
-   * - lane i
+     - Asserted by (each ORed with the domain's registered reset)
+   * - lane_run[i]
      - core
      - busy[i] or start[i]
-   * - rsqrt
+   * - rsqrt_run
      - core
      - any lane busy
-   * - channel port
+   * - port_run
      - core
      - ch_valid, ch_ready low, a beat in the port register or ring, h_load, any
        start
-   * - read pipeline
+   * - read_run
      - core
      - comb_rd or any stage of the read pipeline valid
-   * - sequencer
+   * - sequencer_run
      - core
      - solve queued or writing, lane busy, start, strobe, ready and not expired,
        swap hold, completion or counter increment pending, dispatch slot timer
        running, beat in the port register, COUNTER_CLEAR pulse
-   * - AXI
+   * - axi_run
      - axi
      - any valid input, a held address, data or read, bvalid, rvalid, a clear
        pulse
 
+One enable must not open one gate across the die, since the leg below such a gate
+would be long (review row C1). The read pipeline therefore keeps a registered copy
+of its term for each of the eight capture banks and each of the eight 128-bit slices
+of the output registers, each copy kept apart in synthesis and set from the
+next-state terms, with comb_rd joined combinationally, so that every copy equals
+read_run in every cycle. The weight-store write register is gated in four row slices
+and the tone and half, each on a grant worked out from its own registered copy of the
+lanes' requests (each lane exports the next state of its request for this). The
+channel store's 352 full bits load on one shared enable.
+
 ch_valid, comb_rd and sym_strobe reach gate enables combinationally, so their input
-budgets also cover the path to the gate's enable.
+budgets also cover the path to the gates' enables.
+
+The testbench checks, on the RTL, that every activity term falls within 6 core cycles
+is low from 6 core cycles after the last port event of an idle block and stays low (make gate-enables). The bound
+is set by a strobe that swaps, which holds writes for four cycles after the swap.
 
 Idle and full load
 ~~~~~~~~~~~~~~~~~~
