@@ -4,7 +4,7 @@ RESULTS := $(BUILD)/results
 BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco final gds layout-picture backend
+.PHONY: cts route eco hold-buffers final gds layout-picture backend
 
 # CLOCK TREE
 # flow/cts_tree.tcl builds the tree by its own grouping in place of clock_tree_synthesis (CTS_SCRIPT to choose it).
@@ -21,12 +21,23 @@ $(BUILD)/10_route.odb: $(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
 # ECO
-# Slew, setup and hold repair on the extracted routed layout, then an incremental route of the changed nets.
-# ECO_ROUTE_ONLY=1 reruns the routing from the saved 11_repaired.odb.
+# Slew, setup and hold repair on the extracted routed layout, one corner to a session, then an incremental route of
+# the changed nets. ECO_REPAIR_ONLY=1 stops after writing 11_repaired.odb, and ECO_ROUTE_ONLY=1 reruns the routing
+# from it.
+ECO_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
+	flow/eco_recheck.tcl flow/eco_report.tcl
 eco: $(BUILD)/11_eco.odb
-$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb flow/eco.tcl flow/eco_extract.tcl $(TIMED)
+$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(ECO_SCRIPTS) $(TIMED)
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+
+# HOLD BUFFERS
+# The hold repair's buffers in a database, counted with their area by what they delay: paths from input ports, scan
+# hops and functional paths.
+HOLD_DATABASE ?= $(BUILD)/11_eco.odb
+hold-buffers:
+	mkdir -p $(REPORTS)
+	DATABASE=$(HOLD_DATABASE) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(REPORTS)/hold_buffers.txt
 
 # FINAL VIEWS
 final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v

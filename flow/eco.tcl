@@ -1,199 +1,62 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
-file mkdir $build/reports
-set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $build/reports $build/logs
 
-# LIBERTY AT SS, TT AND FF
-# Sign-off judges three corners, so the ECO loads all three. The TT and FF view of each group is the one of the
-# same release as the SS view. The SRAM has one typical view, read at every corner.
-suppress_message STA 1212
-define_corners slow typical fast
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        set slow [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
-        read_liberty -corner slow $slow
-        read_liberty -corner typical [string map {_SS_ _TT_} $slow]
-        read_liberty -corner fast [string map {_SS_ _FF_} $slow]
-    }
-}
-foreach corner {slow typical fast} {
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+# SESSIONS
+# Timing and repair run one corner to an openroad session, as sign-off times them, each session reading the last
+# one's database. Extraction runs in a session of its own too, since it drops the router's patches from the database
+# in memory, and a detailed route after it found the whole die in violation (1.4 million at 30% of its first round).
+set sessions {}
+proc session {name script args} {
+    set start [clock seconds]
+    exec env {*}$args openroad -no_init -threads [ord::thread_count] -exit $script \
+        |& tee $::build/logs/11_$name.log >@ stdout 2>@ stderr
+    set minutes [expr {([clock seconds] - $start) / 60.0}]
+    lappend ::sessions [format "%-14s %5.1f min" $name $minutes]
+    puts [format "session %s took %.1f min" $name $minutes]
 }
 
-# The grade's aging derate is global in OpenSTA, so with all corners in one session it would also age TT and FF,
-# where sign-off has none. Each repair and report sets it for the corner that it judges.
-proc aging_derate {aging} {
-    set_timing_derate -late -cell_delay [expr {(1 + $::ocv_cell) * (1 + $aging)}]
-    set_timing_derate -late -cell_delay [expr {(1 + $::ocv_sram) * (1 + $aging)}] [get_lib_cells */fakeram_256x128]
+proc extract {database spef} {
+    session extract_[file rootname [file tail $database]] flow/eco_extract.tcl ECO_EXTRACT_DB=$database \
+        ECO_EXTRACT_SPEF=$spef
 }
 
-# Timing as sign-off's functional mode sees it, one corner at a time, with the shift enable low.
-proc corner_report {file} {
-    file delete $file
-    set_case_analysis 0 [get_ports scan_en]
-    set summary {}
-    foreach corner {slow typical fast} {
-        aging_derate [expr {$corner eq "slow" ? $::aging : 0}]
-        foreach side {max min} {
-            report_checks -scenes $corner -path_delay $side -group_path_count 2 -format full_clock_expanded >> $file
-            sta::redirect_string_begin
-            report_checks -scenes $corner -path_delay $side -slack_max 0 -group_path_count 100000 -format end
-            set ends [sta::redirect_string_end]
-            set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
-            lappend summary [format "%-8s %-5s worst %8.1f ps, %d endpoints below 0" $corner \
-                [expr {$side eq "max" ? "setup" : "hold"}] $worst [regexp -all {VIOLATED} $ends]]
-        }
-        sta::redirect_string_begin
-        report_check_types -scenes $corner -max_slew -max_capacitance -violators
-        set slews [sta::redirect_string_end]
-        report_check_types -scenes $corner -max_slew -max_capacitance -violators -max_count 40 >> $file
-        lappend summary [format "%-8s slew  %d pins over" $corner [regexp -all -line {\(VIOLATED\)} $slews]]
-    }
-    aging_derate $::aging
-    set text [join $summary \n]
-    puts $text
-    set channel [open $file a]
-    puts $channel \n$text
-    close $channel
-}
-
-proc read_extraction {spef} {
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $spef
+# Timing of one database at SS, TT and FF, each corner in a session of its own.
+proc corner_reports {database spef name} {
+    foreach corner {SS TT FF} {
+        set step ${name}_[string tolower $corner]
+        session $step flow/eco_report.tcl ECO_STEP=$step ECO_CORNER=$corner ECO_INPUT=$database ECO_SPEF=$spef
     }
 }
 
-# Each net's pins, with their cell's master and place. A net whose signature changes loses its wires.
-proc net_signatures {block} {
-    set signatures {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            lappend pins [list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
+if {![info exists ::env(ECO_ROUTE_ONLY)]} {
+    # REPAIR
+    # SS repairs slew, setup and hold with the grade's aging in place, TT and FF hold alone. The last SS session
+    # judges setup again after the hold buffers.
+    extract $build/10_route.odb $build/11_route.spef
+    set input $build/10_route.odb
+    foreach {step corner script} {
+        ss SS flow/eco_slow.tcl
+        tt TT flow/eco_hold.tcl
+        ff FF flow/eco_hold.tcl
+        recheck SS flow/eco_recheck.tcl
+    } {
+        set output [expr {$step eq "recheck" ? "$build/11_repaired.odb" : "$build/11_$step.odb"}]
+        session $step $script ECO_STEP=$step ECO_CORNER=$corner ECO_INPUT=$input ECO_SPEF=$build/11_route.spef \
+            ECO_OUTPUT=$output
+        set input $output
     }
-    return $signatures
+
+    # The changed nets have no wires yet, and keep placement estimates.
+    corner_reports $build/11_repaired.odb $build/11_route.spef repaired
+    puts [join $sessions \n]
+    if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+        puts "ECO_REPAIR_ONLY is set: the repair stops at $build/11_repaired.odb, before the detailed route"
+        exit
+    }
 }
 
-set repair [expr {![info exists ::env(ECO_ROUTE_ONLY)]}]
-read_db [expr {$repair ? "$build/10_route.odb" : "$build/11_repaired.odb"}]
-set block [ord::get_db_block]
-source $platform/setRC.tcl
-set ::clock_tree_built 1
-source flow/read_constraints.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
+read_db $build/11_repaired.odb
 set_routing_layers -signal M2-M7 -clock M6-M7
-
-if {$repair} {
-    # PARASITICS
-    # Extraction drops the router's patches from the database in memory, and detailed routing then found the whole
-    # die in violation (1.4 million at 30% of its first round). The routed database is therefore extracted in a
-    # session of its own. The resizer estimates the nets that it changes from placement: the guides kept in the
-    # routed database do not reach every pin, and estimates from them stop repair_design (RSZ-0074). Every other
-    # net keeps its extracted parasitics, read over the estimates.
-    set ::env(ECO_EXTRACT_DB) $build/10_route.odb
-    set ::env(ECO_EXTRACT_SPEF) $build/11_route.spef
-    exec openroad -no_init -threads 4 -exit [file join [file dirname [info script]] eco_extract.tcl] \
-        >& $build/reports/11_extract.log
-    remove_fillers
-    global_route -start_incremental
-    estimate_parasitics -placement
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $build/11_route.spef
-    }
-    corner_report $build/reports/11_before.rpt
-
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    set before [net_signatures $block]
-
-    # CLOCK SLEW
-    # repair_design leaves clock nets alone, and two leaf buffers of the read tree see 156 and 163 ps at SS, against
-    # the 150 ps that sign-off holds every pin to. The BUFx12 that drives such a pin becomes a BUFx24. A master swap
-    # outside the resizer leaves the estimator inconsistent (EST-0104), so the parasitics are read again after it.
-    sta::redirect_string_begin
-    report_check_types -scenes slow -max_slew -violators
-    set slews [sta::redirect_string_end]
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $slews] {
-        set pin [$block findITerm $name]
-        if {$pin eq "NULL" || [[$pin getNet] getSigType] ne "CLOCK"} continue
-        set driver [[[$pin getNet] getFirstOutput] getInst]
-        if {[[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
-            $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-            puts "[$driver getName] sized up for the slew at $name"
-        }
-    }
-    estimate_parasitics -placement
-    foreach corner {slow typical fast} {
-        read_spef -corner $corner $build/11_route.spef
-    }
-
-    # SLEW AND SETUP AT SS
-    # Setup is judged with the shift enable held low and the grade's aging in place, as sign-off's slow corner. The
-    # first setup repair stopped at -4.7 ps on two lane[2] operand_sum endpoints, and a second one met them with
-    # three resizes.
-    set_case_analysis 0 [get_ports scan_en]
-    repair_design
-    repair_timing -setup -setup_margin 8 -repair_tns 100 -max_passes 6
-    repair_timing -setup -setup_margin 8 -repair_tns 100 -max_passes 6
-    unset_case_analysis [get_ports scan_en]
-
-    # HOLD AT FF AND TT
-    # The enable is free, so that the scan chains keep their hold repair. Without aging, TT and FF are timed as
-    # sign-off times them, and the slow corner optimistically.
-    aging_derate 0
-    repair_timing -hold -hold_margin 5
-
-    # HOLD AT SS
-    # With aging back, the slow corner is timed as sign-off times it, and TT and FF pessimistically: this pass adds
-    # about 840 buffers, most for FF endpoints within 3 ps.
-    aging_derate $aging
-    repair_timing -hold -hold_margin 3
-
-    # LEGALIZATION
-    # Only new and resized cells may move. Every other placed cell is locked around the legalizer.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # CHANGED NETS
-    set changed 0
-    dict for {name pins} [net_signatures $block] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr changed
-    }
-    puts "$changed nets new or changed, their wires removed"
-
-    # The resizer keeps the extracted parasitics of unchanged nets and its estimates of the changed ones. A fresh
-    # extraction would give the changed nets, which have no wires now, no parasitics at all (FF hold read -18.6 ps
-    # so, where the resizer had +5 ps).
-    corner_report $build/reports/11_repaired.rpt
-    global_route -end_incremental -congestion_report_file $build/reports/11_congestion.rpt
-    write_db $build/11_repaired.odb
-}
 
 # DETAILED ROUTE
 # The command is quoted, not braced, so that the report path is substituted before tee runs it.
@@ -222,5 +85,6 @@ if {[regexp {DPL-\d+} $placement_messages]} {
 write_db $build/11_eco.odb
 
 # FINAL TIMING
-read_extraction $build/11_eco.spef
-corner_report $build/reports/11_eco.rpt
+extract $build/11_eco.odb $build/11_eco.spef
+corner_reports $build/11_eco.odb $build/11_eco.spef eco
+puts [join $sessions \n]

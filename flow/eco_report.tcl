@@ -1,0 +1,2 @@
+source flow/eco_session.tcl
+corner_report $build/reports/11_$step.rpt
