@@ -84,12 +84,19 @@ check:
 # CLOCK TREE, ROUTING, FINAL VIEWS AND GDS
 include flow/backend.mk
 
+# HAND-OFF VIEWS AND THEIR READ-BACK
+include flow/views.mk
+
 # PROJECT CHECKS OF THE FINAL LAYOUT
 include scripts/own.mk
 
+# REPORTS OF THE FINAL LAYOUT
+include scripts/reports.mk
+
 # SIGN-OFF
 # The whole sign-off run (both modes; SS, TT and FF) on the final views, then the project's own checks of what the
-# command does not measure and their failing inputs. All run to the end, and make fails if any fails.
+# command does not measure and their failing inputs, then the hand-off views with their read-back and its failing
+# inputs. All run to the end, and make fails if any fails.
 SIGNOFF_OUT := build/signoff/mmse_solver
 .PHONY: signoff signoff-only
 signoff: backend
@@ -102,4 +109,7 @@ signoff-only:
 		|| status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-faults || status=1; \
+	$(MAKE) --no-print-directory -j2 views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory views-faults || status=1; \
 	exit $$status

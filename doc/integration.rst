@@ -85,7 +85,9 @@ period. Both clocks enter at the middle of the north edge.
 The block's insertion delay is at most 350 ps and its skew at most 80 ps over both
 trees together. The combiner should match its own clock tree to this insertion
 delay, since the combiner port budgets count from the mean clock arrival at the
-block's registers. A read presented on comb_rd and comb_addr in cycle k returns
+block's registers. The final layout misses both limits (signoff/pending), and the
+timing models give the insertion delay that it has at each corner (Timing models,
+below). A read presented on comb_rd and comb_addr in cycle k returns
 comb_data and comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
 
 Resets
@@ -122,8 +124,10 @@ Power
 -----
 
 The power grid and the static IR-drop limit of 2% per rail assume 2.5 mW for each
-SRAM macro accessed every cycle, 60 mW for the 24 macros. The standard-cell power
-and the idle to full-load ratio (target at most 15%) have not been measured yet.
+SRAM macro accessed every cycle, 60 mW for the 24 macros. The standard cells draw
+33.1 mW at TT under the workload and 2.33 mW idle, a ratio of 7.0% against the
+target of at most 15% (``make reports`` on the final layout of runs/04; runs/03 gave
+7.1%, 2.33 of 33.07 mW).
 The macros, the weight write register and the reset flops run on ungated clocks.
 Everything else is gated per unit, so an idle block clocks little more than the
 clock trunk.
@@ -140,25 +144,280 @@ there. scan_en must be 0 in functional mode.
 Hand-off views
 --------------
 
-The block is to be handed over as these views, built by the Makefile from a clean
-checkout:
+``make views`` writes the hand-off views from the final database
+(build/flow/results/6_final.odb) into build/views, and ``make views-check`` reads each
+of them back with the tool that integration uses. ``make signoff`` runs both after
+the sign-off run. VIEWS_DATABASE and VIEWS_GDS name the final views of another run.
+No view is committed, and the block is not signed off.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File in build/views
      - Content
+     - Read with
    * - GDS
-     - layout of the block
-   * - LEF
-     - abstract with pins, obstructions and supply pins
-   * - Liberty
-     - timing model of the ports at SS and FF
+     - mmse_solver.gds
+     - the flow's stream of the final layout (build/flow/results/6_final.gds), in
+       which the 24 SRAM cells are empty, since the kit's fakeram_256x128 has no
+       layout
+     - KLayout, or the top's stream merge
+   * - abstract
+     - mmse_solver.lef
+     - CLASS BLOCK of 297 x 297 µm, each port as a pin with its shapes on M4, M5
+       or M6, VDD and VSS on M9, and one obstruction over the whole block on each
+       layer that the block uses (M1 to M9 and the Vt layers)
+     - read_lef after the kit's technology LEF
+   * - timing models
+     - mmse_solver_SS.lib, mmse_solver_TT.lib, mmse_solver_FF.lib
+     - the libraries mmse_solver_SS, mmse_solver_TT and mmse_solver_FF, each with
+       the cell mmse_solver
+     - read_liberty, one corner in a session
    * - netlist
-     - Verilog netlist with scan and the clock tree
-   * - SPEF
-     - extracted parasitics of the routed block
-   * - SDC
-     - constraints by mode (func and shift), from constraints/
+     - mmse_solver.v
+     - the final netlist with scan and the clock tree, without taps and fill
+     - read_verilog, or Icarus with models from scripts/cell_models.py and
+       tb/fakeram_256x128.sv
+   * - netlist with physical cells
+     - mmse_solver_physical.v, mmse_solver_physical_cells.v
+     - the same netlist with every tap and filler, and empty modules for them (the
+       kit's empty modules cover only the RVT ones)
+     - as the netlist, with mmse_solver_physical_cells.v added
+   * - parasitics
+     - mmse_solver.spef
+     - one extraction with the kit's rules, for every corner
+     - read_spef after the netlist
+   * - constraints
+     - mmse_solver_func_SS.sdc and the five others of func and shift at SS, TT and
+       FF
+     - the constraints of one mode at one corner, resolved
+     - read_sdc after the netlist and the SPEF
 
-None of these views has been built yet, and the block is not signed off.
+Timing models
+~~~~~~~~~~~~~
+
+flow/views_model.tcl writes each model with write_timing_model in an sta session that
+has one corner's Liberty loaded and reads the netlist and SPEF views. With several
+corners loaded, a model gets the slow corner's clock-to-output, which would hide hold
+at the top. The constraints are a copy of constraints/func.sdc without
+set_driving_cell and without the input loads, which the tool would count into every
+arc and into the pins' capacitance. flow/views.mk makes the copy when the views are
+written. scan_en is left free, so the model also has the arcs of the scan ports, and
+one model serves both modes.
+
+write_timing_model leaves set_timing_derate out of its arcs. The session therefore
+writes its delays as an SDF, scales them by the derates that the constraints set
+(flow/derate_sdf.py) and annotates them back, with the derates then removed. The
+clock-to-output tables take their steps between loads from the output buffer's
+Liberty, and flow/derate_model.py scales these steps by the same late derate. The
+models carry these derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells, late
+     - Cells, early
+     - SRAMs, late and early
+     - Nets, late and early
+   * - SS
+     - 1.113 (5% on-chip variation with the grade's 6%)
+     - 0.95
+     - 1.166 and 0.90
+     - 1.05 and 0.95
+   * - TT, FF
+     - 1.05
+     - 0.95
+     - 1.10 and 0.90
+     - 1.05 and 0.95
+
+Setup and hold arcs are scalars, taken at the port's ideal transition. Clock
+uncertainty is not in the arcs, since the top applies its own. Each clock pin carries
+the insertion delay of its tree as clock tree path arcs. At a rising edge, from the
+views of the final layout of runs/04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, earliest and latest
+     - TT
+     - FF
+   * - core_clk
+     - 335.8 and 534.6 ps
+     - 258.2 and 404.9 ps
+     - 213.5 and 344.2 ps
+   * - axi_clk
+     - 414.4 and 512.6 ps
+     - 310.1 and 362.3 ps
+     - 251.5 and 294.0 ps
+
+A top that uses the models should follow these rules.
+
+* Read one corner's model in a session.
+* Time it with propagated clocks. With an ideal clock, OpenSTA takes the insertion
+  delay off every clock-to-output arc.
+* Exempt the model from the top's own derates with set_timing_derate -cell_delay
+  -early 1.0 and -late 1.0 on its library cell (for example get_lib_cells
+  mmse_solver_SS/mmse_solver), since the arcs already carry the block's.
+* Do not judge hold at the block's outputs by the model. It has one clock-to-output
+  arc, the latest, and the earliest comes 108 to 271 ps sooner at SS at the sampled
+  outputs. The netlist and SPEF views give hold there, and
+  build/views/work/ports_SS.txt (and its TT and FF files) lists the block's earliest
+  clock-to-output at the sampled ports.
+
+The area in the models (46,660 µm²) is that of the cells and macros, not the
+outline, which the abstract gives. The block's own timing at a few ports, against the
+clock at its port (views of runs/04, 5 fF on outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - SS
+     - TT
+     - FF
+   * - ch_valid
+     - setup, hold
+     - 37.0, 386.1 ps
+     - 13.0, 277.5 ps
+     - 7.3, 229.9 ps
+   * - ch_data[0]
+     - setup, hold
+     - -263.9, 386.4 ps
+     - -214.6, 280.3 ps
+     - -181.8, 237.3 ps
+   * - s_axi_wdata[31]
+     - setup, hold
+     - -224.7, 361.3 ps
+     - -193.2, 261.4 ps
+     - -166.1, 223.9 ps
+   * - comb_data[0]
+     - clock-to-output, latest and earliest
+     - 630.4, 517.9 ps
+     - 449.0, 389.7 ps
+     - 364.8, 316.6 ps
+   * - s_axi_rdata[0]
+     - clock-to-output, latest and earliest
+     - 645.4, 532.3 ps
+     - 446.8, 392.2 ps
+     - 355.3, 312.7 ps
+
+A negative setup time means that the data may come after the clock edge at the port,
+since the clock reaches the registers several hundred picoseconds later.
+
+Constraints
+~~~~~~~~~~~
+
+flow/views_sdc.tcl reads constraints/func.sdc or constraints/shift.sdc in an OpenROAD
+session for each mode and corner as sign-off does, with SIGNOFF_MODE, SIGNOFF_CORNER
+and SIGNOFF_ROLE set, the SPEF read first and the clocks propagated. It writes them
+back with write_sdc, after a set_units line. A file holds the clocks and their
+uncertainty, the case value of scan_en, the BUFx4_ASAP7_75t_R driving cell and the 5
+fF loads, the port budgets, the on-chip variation with the grade, and the transition
+limits. Each port budget names as its reference pin the register clock pin nearest
+the mean clock arrival at that corner, and the grade's aging stands only at SS, so
+each corner has a file of its own. The files need no other file, whereas
+constraints/ sources the grade and /opt/signoff/sdc.tcl. That helper leaves the SRAMs
+out of the mean clock arrival only in OpenROAD, so constraints/ read in sta can pick
+other reference registers. With the timing models' constraints at SS, sta's worst
+setup slack came out 0.4 ps above OpenROAD's. The resolved files gave the same timing
+in both tools (Read-back, below).
+
+In the shift files scan_en is held at 1. OpenSTA then passes no rising edge through
+the clock gates and leaves the registers behind them untimed, so shift timing from
+these files covers only the ungated registers. scripts/clock_report.tcl moves the
+case value to the flops' SE pins for its own figures.
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 has one set of extraction rules, and sign-off reads one extraction at SS, TT
+and FF. The view is that extraction, written from the final database by
+flow/views_layout.tcl, and on the final layout of runs/04 it equals
+build/flow/results/6_final.spef but for its date. 566 drivers have no parasitics,
+since their nets have no wires: the 560 dummy loads of the clock tree, the four
+unread address bits and two unloaded outputs in rsqrt.
+
+Read-back
+~~~~~~~~~
+
+``make views-check`` (scripts/check_views) reads every view once and fails on a
+missing view, on views written from another database, on a read error and on a
+difference over the stated tolerance. On the views of the final layout of runs/04:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Compared with
+     - Result
+   * - abstract
+     - OpenROAD, beside the database
+     - the size, each port's direction, use, layer and shapes, and an obstruction on
+       each layer that has wires
+     - pass, 1,328 pins
+   * - GDS
+     - KLayout
+     - one top cell, the outline, and the cells and macros against the database's
+       instances
+     - pass, 1,375,734 instances
+   * - timing models
+     - sta, alone and in a wrapper of one instance
+     - the pins against the ports, and setup and hold (within 1.0 ps) and the
+       latest clock-to-output at 5 fF (within 2.0 ps) at 25 sampled ports against
+       the block's figures from the netlist and SPEF
+     - pass, 44 figures at each corner, setup and hold within 0.01 ps, the latest
+       clock-to-output within 0.4, 0.8 and 0.9 ps at SS, TT and FF. The earliest
+       clock-to-output is listed and not judged.
+   * - netlists
+     - Icarus and Yosys
+     - compiling, reading, and the instance count against the database
+     - pass, 106,393 and 1,375,734 instances
+   * - SPEF and constraints
+     - sta with the netlist, each mode at each corner
+     - worst and total negative slack of setup and hold, and the drivers without
+       parasitics, against the OpenROAD session that resolved the constraints
+       (within 0.5 ps)
+     - pass, equal at all six, for example setup -21.0 ps and hold -13.9 ps in
+       func at SS, and -2.7 ps of hold in func at FF
+
+The read-back's figures sit in build/views_check. ``make views-faults`` damages a copy
+of the views in three ways (tests/cases/views_*.sh), a cut SS model, a setup arc
+moved by 10 ps and a missing SPEF, and the read-back must fail on each.
+
+Long-life grade
+---------------
+
+grade/long_life.tcl tightens the kit for a long service life. constraints/common.sdc
+sources it right after the on-chip variation (5% on cells and nets, 10% on the SRAMs,
+which have only a typical view). It does two things.
+
+* At SS it sets the late cell derate to the on-chip variation times a 6% aging
+  derate, 1.05 x 1.06 = 1.113 on the cells and 1.10 x 1.06 = 1.166 on the SRAMs. In
+  OpenSTA a second derate on one scope replaces the first, so both go in as one
+  product, and the grade must set the last late cell derate of a session. TT and FF
+  keep the on-chip variation alone, and early and net derates are not changed.
+* At every corner it limits transitions to 150 ps on data and to 70 ps on clock
+  paths, with set_max_transition on the design and on both clocks.
+
+It takes the corner as SS where sign-off sets SIGNOFF_ROLE to slow, and otherwise
+where SS cell libraries are loaded. The SS timing model and the SS constraint files
+already carry it.
+
+Integration applies it over the installed kit as the block's constraints do. In each
+session it reads the kit's Liberty of one corner, sets its own on-chip variation with
+set_timing_derate, sets ocv_cell and ocv_sram to the same fractions and then sources
+grade/long_life.tcl. The grade never loosens the kit. It raises the late derate from
+the session's own figures and adds transition limits. The data limit stands beside
+the Liberty limits, and the timer takes the smaller at each pin. A limit of the top's
+own on the design or on the clocks that is tighter than the grade's would be replaced
+by it, so such a limit is set after the grade.
+
+OpenSTA's report_check_types held the clock pins to the data limit in the runs of
+runs/04's final layout, not to the clock-path limit. The project measures the clock
+transitions itself, with scripts/clock_report.tcl and scripts/transition_report.tcl
+(``make reports``).

@@ -69,3 +69,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - -
      - -
+   * - :doc:`06_views`
+     - hand-off views and reports of runs/04
+     - 3
+     - -
+     - -21.0
+     - -40.3
+     - -13.9 (SS), -2.7 (FF)
+     - -
+     - -
+     - -
