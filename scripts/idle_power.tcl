@@ -1,12 +1,13 @@
 set work $::env(WORK)
+set corner $::env(CORNER)
 
-# LIBERTY AT TT
+# LIBERTY OF ONE CORNER
 # Cell libraries go first, so that the session works in their ps and fF. The SRAM has one typical view.
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]] 0]
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
@@ -16,8 +17,8 @@ read_db $work/design.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) TT
-set ::env(SIGNOFF_ROLE) typical
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -66,5 +67,5 @@ foreach run {idle workload} {
     puts "activity of the $run run: $matched pins set, $unmatched names that are not pins (internal nets)"
     report_activity_annotation
     report_power
-    report_power -format json -digits 6 > $work/$run.power.json
+    report_power -format json -digits 6 > $work/$run.$corner.power.json
 }

@@ -114,7 +114,7 @@ own-faults: $(OWN_STOCK)
 	! DATABASE=$(OWN_DATABASE) LIMIT=5 scripts/vt_share > $(OWN_LOGS)/fault_vt_share.log 2>&1
 	grep -q "^VT SHARE FAIL: SLVT" $(OWN_LOGS)/fault_vt_share.log
 	! REUSE=1 LIMIT=0.1 scripts/idle_power > $(OWN_LOGS)/fault_idle_power.log 2>&1
-	grep -q "^IDLE POWER FAIL: idle" $(OWN_LOGS)/fault_idle_power.log
+	grep -q "^IDLE POWER FAIL: limit 0.1%" $(OWN_LOGS)/fault_idle_power.log
 	! DATABASE=$(OWN_PLACED) PATCH=tests/cases/aged_uncertainty.tcl $(OWN_OPENROAD) scripts/aged_timing.tcl \
 		> $(OWN_LOGS)/fault_aged_timing.log 2>&1
 	grep -q "^AGED TIMING FAIL" $(OWN_LOGS)/fault_aged_timing.log

@@ -38,12 +38,14 @@ $(REPORTS_TRANSITIONS): report-transitions-%:
 		$(REPORTS_OPENROAD) scripts/transition_report.tcl > $(FINAL_REPORTS)/transitions_$*.rpt 2>&1 || true
 	$(call keep_verdict,transitions_$*,^TRANSITION REPORT [a-z]+ [A-Z]+: )
 
-# The power script runs the workload and idle benches on the final netlist, then times power at TT. Its activity
-# lines, which say how many pins each figure rests on, are copied in after the ratio.
+# The power script runs the workload and idle benches on the final netlist, then times power at TT and SS. Its
+# activity lines, which say how many pins each figure rests on, are copied in after the ratio.
 report-idle-power:
 	mkdir -p $(FINAL_REPORTS)
 	DATABASE=$(REPORTS_DATABASE) scripts/idle_power > $(FINAL_REPORTS)/idle_power.rpt 2>&1 || true
-	{ echo "activity annotation (build/own/idle_power/power.log):"; \
-		sed -n '/^activity of the/,/^Group/p' build/own/idle_power/power.log | grep -v "^Group"; } \
-		>> $(FINAL_REPORTS)/idle_power.rpt || true
+	for corner in TT SS; do \
+		{ echo "activity annotation at $$corner (build/own/idle_power/power_$$corner.log):"; \
+			sed -n '/^activity of the/,/^Group/p' build/own/idle_power/power_$$corner.log | grep -v "^Group"; } \
+			>> $(FINAL_REPORTS)/idle_power.rpt || true; \
+	done
 	$(call keep_verdict,idle_power,^IDLE POWER (PASS|FAIL))
