@@ -307,6 +307,11 @@ report_clock_skew
 report_clock_latency
 write_db $build/9_tree.odb
 
+# SCAN ORDER
+# The chains are cut again so that the flops of one clock net follow each other, which keeps scan hops off the skew
+# between leaves and saves most of their hold buffers.
+source flow/scan_reorder.tcl
+
 # SETUP AT SS
 # Setup repair runs with the shift enable held low, as sign-off's functional mode holds it, because shifting runs at
 # 100 MHz. Left free, the enable's net to every scan flop is the worst path at the core period.

@@ -95,6 +95,9 @@ own-faults: $(OWN_STOCK)
 	! PATCH=tests/cases/scan_skip_flop.tcl DATABASE=$(OWN_DATABASE) CHAINS=$(OWN_CHAINS) scripts/scan_shift \
 		> $(OWN_LOGS)/fault_scan_shift.log 2>&1
 	grep -q "^chain 3: MISS" $(OWN_LOGS)/fault_scan_shift.log
+	! PATCH=tests/cases/scan_swap_inputs.tcl DATABASE=$(OWN_DATABASE) CHAINS=$(OWN_CHAINS) scripts/scan_shift \
+		> $(OWN_LOGS)/fault_scan_swap.log 2>&1
+	grep -q "^chain 5: MISS" $(OWN_LOGS)/fault_scan_swap.log
 	! PATCH=tests/cases/reset_xcheck_bvalid.patch scripts/reset_xcheck rtl > $(OWN_LOGS)/fault_reset_xcheck.log 2>&1
 	grep -q "^MISS s_axi_bvalid" $(OWN_LOGS)/fault_reset_xcheck.log
 	mkdir -p build/own/faults

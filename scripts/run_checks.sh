@@ -29,6 +29,20 @@ signoff run signoff/mmse_solver.toml --only lock,design,bench,coverage,mutants -
     --out build/signoff/function > "$logs/function.log" 2>&1 &
 function_job=$!
 
+# BENCH ON THE RTL
+# The RTL-only bench runs also need only the sources. They run beside the flow, one after another.
+bench_targets="gate-enables gate-enables-faults reset-idle-faults"
+for target in $bench_targets; do
+    rm -f "$logs/$target.status"
+done
+(
+    for target in $bench_targets; do
+        make --no-print-directory $target > "$logs/$target.log" 2>&1
+        echo $? > "$logs/$target.status"
+    done
+) &
+bench_job=$!
+
 # MODEL
 run schedule python3 model/check_schedule.py
 run accuracy python3 model/accuracy.py
@@ -44,11 +58,6 @@ run rsqrt-unit bash tests/unit/rsqrt_test.sh
 # FOUR-STATE RESET
 run reset-xcheck scripts/reset_xcheck rtl
 
-# BENCH ON THE RTL
-run gate-enables make --no-print-directory gate-enables
-run gate-enables-faults make --no-print-directory gate-enables-faults
-run reset-idle-faults make --no-print-directory reset-idle-faults
-
 # FLOW THROUGH PLACEMENT
 run placed-timing make placed-timing
 run aged-timing make aged-timing
@@ -57,6 +66,21 @@ run floorplan-faults make check-floorplan-faults
 run early signoff run signoff/mmse_solver.toml --early build/flow/8_placed.odb -j 4 --out build/signoff/early
 run scan-shift env DATABASE=build/flow/8_placed.odb scripts/scan_shift
 run vt-share env DATABASE=build/flow/8_placed.odb scripts/vt_share
+
+# BENCH RESULTS
+wait $bench_job || true
+for target in $bench_targets; do
+    echo "== $target"
+    if [[ "$(cat "$logs/$target.status" 2>/dev/null)" == 0 ]]; then
+        passed=$((passed + 1))
+        echo "PASS $target"
+    else
+        failed=$((failed + 1))
+        failures="$failures $target"
+        echo "FAIL $target"
+        tail -n 30 "$logs/$target.log"
+    fi
+done
 
 # FUNCTION RESULT
 echo "== function"

@@ -30,8 +30,8 @@ reason = "scan chains and lockup latches are stitched after synthesis; scan_en i
 # STRUCTURE
 [[allow]]
 what = "latch"
-names = ["scan_lockup_15"]
-reason = "lockup latch where scan chain 15 passes from the axi_clk flops to the core_clk flops"
+names = ["scan_lockup_12", "scan_lockup_15"]
+reason = "lockup latches where scan chains 12 and 15 pass from the axi_clk flops to the core_clk flops"
 
 [[allow]]
 what = "constant_output"
