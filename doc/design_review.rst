@@ -182,7 +182,10 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - The read term is registered once per capture bank and once per slice of the
        output and address registers, each copy kept apart in synthesis, so that
        each bank has its own gate beside it.
-     - COVERED_C1
+     - Synthesis of the new RTL (runs/07) gives 229 gates, 128 registers behind
+       each read bank's and output slice's gate and at most 169 behind any gate.
+       The clock report by unit and sign-off's port-register skew have not been
+       read on a routed tree of this RTL.
    * - C2
      - From clock ports at the middle pair channel of the north edge the farthest
        sink is 371 to 375 µm away, about 320 µm down the trunk, 193 ps at the
@@ -191,7 +194,10 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - high
      - The budget is 30 + 195 + 50 + 50 = 325 ps. Taps are equalized by position
        and wire length, with no delay chain on the latest path.
-     - COVERED_C2
+     - The geometric trunk of runs/07 reads 464.2 ps of insertion at SS at the
+       tree stage, with its earliest sink at 318.6 ps: not met. The latest sinks
+       are the SRAM write-data registers on an ungated tap. Not yet read at global
+       route or on a final layout.
    * - C3
      - Keeping registers off the trunk nets lifts the M6 and M7 share only to the
        79.7% that buffer-only nets held in the first pass, because gate outputs into
@@ -200,7 +206,8 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - high
      - Every clock net that drives a buffer or gate is routed on M6 and M7 under
        the non-default rule. Balancing uses tap position and wire length.
-     - COVERED_C3
+     - Not yet run: the trunk-share check needs a global route or a final
+       layout of a tree built this way.
    * - C4
      - A register written with its reset first and its enable second maps to a flop
        with reset over enable. Gated on its enable alone, it takes the reset only
@@ -228,7 +235,11 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - minor
      - Idle power is measured at TT and SS, the 60 ps bar at TT is named, gates are
        LVT and sized for their load, and axi_clk is balanced by tap and wire.
-     - COVERED_C5
+     - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
+       18.5%, not met at SS, idle-power in signoff/pending). make clock-report
+       now runs TT in both modes with the 60 ps bar at register and macro clock
+       pins. flow/cts.tcl makes every gate an LVT ICGx2, and the geometric
+       trunk of runs/07 sizes each LVT gate for its load.
 
 Cases that were worked and held include a read in flight across a swap, two strobes
 in a row, the 2:1 edge pairings, shift mode with lockup latches, the write and read
@@ -237,3 +248,41 @@ the combiner's read path.
 
 The drop of beats of an errored frame that wait in the channel port's skid ring
 behind a lane read is covered by +test=frame_flush.
+
+Mutants left alive
+------------------
+
+Sign-off's mutants check on the RTL with one gate level (make check, function run)
+kills 28 of 30 mutants in all and 16 of 20 control mutants. The survivors are listed
+here with what catches them, if anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 45 47
+
+   * - Mutant
+     - Change
+     - Status
+   * - 30
+     - the sequencer's pending-count term stuck at 1, so sequencer_run stays high
+     - power only; make gate-enables fails on it (tests/cases/
+       gate_enable_sequencer_count_pending_held.patch)
+   * - 92
+     - axi_active stuck at 1 in axi_run
+     - power only; make gate-enables checks axi_run, but no planted copy of this
+       mutant has been run
+   * - 107
+     - weight_store.capture[3].active stuck at 1
+     - power only; the bench checks read_run, not its per-bank copies, so nothing
+       catches it
+   * - 93
+     - the reset left out of capture[6]'s load enable
+     - the capture registers have no reset, so the enable is wider than it needs
+       to be but the function is unchanged; nothing catches it
+   * - 96
+     - lane 2's accumulator enable stuck at 1
+     - would show only if a lane stalled between two MACs of one dot product, which
+       no run does; not proven equivalent
+   * - 31
+     - rsqrt.product[21] stuck at 0 on its hold path
+     - a data mutant that no run reaches; not analysed further

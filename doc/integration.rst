@@ -128,9 +128,11 @@ SRAM macro accessed every cycle, 60 mW for the 24 macros. The standard cells dra
 33.1 mW at TT under the workload and 2.33 mW idle, a ratio of 7.0% against the
 target of at most 15% (``make reports`` on the final layout of runs/04; runs/03 gave
 7.1%, 2.33 of 33.07 mW).
-The macros, the weight write register and the reset flops run on ungated clocks.
-Everything else is gated per unit, so an idle block clocks little more than the
-clock trunk.
+These figures are of the frozen RTL, which had a unit gate above every bank gate.
+The present RTL gates each register bank once, on an enable that includes its unit's
+activity, and its idle power has not been measured yet. The macros, the reset flops
+and 210 flops in groups of fewer than 8 run on ungated clocks, so an idle block
+clocks the trunk, the gates' clock pins and little else.
 
 Scan
 ----

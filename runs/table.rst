@@ -79,3 +79,23 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - -
      - -
      - -
+   * - :doc:`07_one_gate_level`
+     - clock tree trials (new RTL)
+     - 3
+     - 84,721 (synthesis)
+     - +5.9 (repair's view)
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`08_eco_by_corner`
+     - ECO repair, not routed (runs/03's layout)
+     - 3
+     - -
+     - +8.6 (resizer)
+     - 0
+     - +5.3 (SS), +5.0 (FF)
+     - -
+     - -
+     - -
