@@ -59,7 +59,7 @@ check-floorplan: $(BUILD)/8_placed.odb scripts/check_floorplan.tcl flow/clock_ro
 	DATABASE=$(BUILD)/8_placed.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # The floorplan check must fail on each of these databases.
-FAULTS := moved_macro signal_layers
+FAULTS := moved_macro signal_layers clock_in_gap clock_far_channel
 check-floorplan-faults: $(BUILD)/8_placed.odb scripts/check_floorplan.tcl scripts/check_floorplan.faults.tcl flow/clock_root.tcl
 	mkdir -p $(BUILD)/tests
 	for fault in $(FAULTS); do \

@@ -689,7 +689,7 @@ Clocks and resets
      - 2,352 ps
      - AXI4-Lite slave and registers
 
-Both clocks come from one source, in phase, and enter at the middle of the north
+Both clocks come from one source, in phase, and enter together at the north
 edge. They are timed together, so a path between them is a single-cycle path at the
 core period, and there is no asynchronous crossing. Core status and counters are
 read by the AXI domain directly. The one event from the AXI domain to the core, the
@@ -822,8 +822,10 @@ an idle standard-cell power of at most 15% of full load. It has not been measure
 Floorplan
 ---------
 
-The outline is near square and set by flow/floorplan.tcl from 52% utilization of
-cells, taps and macros over the core, from the synthesized netlist at RTL freeze.
+The outline is fixed at 297 x 297 µm, the die that 52% utilization of cells, taps and
+macros gave for the netlist at RTL freeze, so an RTL change does not move the die.
+flow/floorplan.tcl takes that outline and stops if a netlist would fill more than 70%
+of the core.
 
 * The 24 macros stand upright in two rows of 12, one along the north edge for even
   tones and one along the south edge for odd tones. Each row holds, from west to
@@ -833,8 +835,17 @@ cells, taps and macros over the core, from the synthesized netlist at RTL freeze
   its pins face the pair's channel and its clock end faces the middle band.
 * The middle band holds the logic: the channel port registers at the west end, the
   lanes, the rsqrt unit and the sequencer in the centre, the AXI registers below the
-  north gap where the AXI ports, strobe, clocks and resets enter, and the combiner
-  address and output registers at the east end.
+  north gap where the AXI ports, strobe and resets enter, and the combiner address
+  and output registers at the east end.
+* The sequencer and the rsqrt unit stand in fences at the west end of the band, the
+  three lanes in fences of 54 x 118 µm from west to east in index order, 4 µm apart,
+  and the combiner's output registers in a fence at the east end. Each read capture
+  bank is fenced at the band end of its pair's channel, 14 µm deep, beside the
+  macros' clock pins. Every bank gate then lies within about 50 µm of its registers.
+  The fences shape global placement and are removed before repair, so that repair
+  and clock buffers can land anywhere.
+* The clock ports enter on M5 at the north edge through the channel of the north
+  row's first weight pair, the pair channel nearest the middle of the clock sinks.
 * Each weight pair's channel holds that pair's 128 half selects and capture
   registers at the band end, next to the macros' clock pins. The read data runs 47
   to 84 µm down the channel to them, about 20 ps.

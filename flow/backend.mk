@@ -4,15 +4,22 @@ RESULTS := $(BUILD)/results
 BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts route eco hold-buffers final gds layout-picture backend
+.PHONY: cts global-route route eco hold-buffers final gds layout-picture clock-picture backend
 
 # CLOCK TREE
-# flow/cts_tree.tcl builds the tree by its own grouping in place of clock_tree_synthesis (CTS_SCRIPT to choose it).
+# flow/cts_tree.tcl builds a geometric trunk to fixed taps, with one gate and leaf buffers below each tap, in place
+# of clock_tree_synthesis (CTS_SCRIPT to choose it).
 CTS_SCRIPT ?= flow/cts.tcl
 cts: $(BUILD)/9_cts.odb
 $(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb $(CTS_SCRIPT) $(BACKEND_READ)
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/9_cts.log
+
+# GLOBAL ROUTE
+# The routing stage stopped after global routing and its repair, for work that is judged there.
+global-route:
+	mkdir -p $(LOGS) $(REPORTS)
+	ROUTE_GLOBAL_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_global.log
 
 # ROUTING
 route: $(BUILD)/10_route.odb
@@ -79,5 +86,16 @@ $(REPORTS)/layout.png: $(RESULTS)/6_final.odb flow/backend_picture_shapes.py flo
 		flow/backend_picture_shapes.py 2>&1 | tee $(LOGS)/layout_picture.log
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -rd shapes=$(BUILD)/layout_shapes.txt -rd database=$< -rd picture=$@ \
 		-r flow/backend_picture.py 2>&1 | tee -a $(LOGS)/layout_picture.log
+
+# CLOCK PICTURE
+# The clock nets of one database (CLOCK_DATABASE): nets above every gate that drive buffers or gates red, nets below
+# a gate that drive buffers blue, leaf nets grey.
+CLOCK_DATABASE ?= $(BUILD)/9_cts.odb
+clock-picture:
+	mkdir -p $(LOGS) $(REPORTS)
+	DATABASE=$(CLOCK_DATABASE) LINES=$(REPORTS)/clock_lines.txt openroad -no_init -exit scripts/clock_lines.tcl \
+		> $(LOGS)/clock_picture.log 2>&1
+	LINES=$(REPORTS)/clock_lines.txt PICTURE=$(REPORTS)/clock_tree.png klayout -zz -r scripts/clock_picture.py \
+		2>&1 | tee -a $(LOGS)/clock_picture.log
 
 backend: gds layout-picture $(RESULTS)/1_synth.v

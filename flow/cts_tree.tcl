@@ -9,8 +9,8 @@ source $platform/setRC.tcl
 source flow/read_constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
 
-# The platform estimates clock wires at 51 ohm/um. The tree's upper levels run on M6 and M7 and its leaves mostly on
-# M4 and M5, so M5's figure is the better average.
+# The platform estimates clock wires at 51 ohm/um. The trunk runs on M6 and M7 and the leaves mostly on M4 and M5,
+# so M5's figure is the better average, and pessimistic for the trunk.
 set_wire_rc -clock -layer M5
 
 proc centre {pins} {
@@ -37,25 +37,8 @@ proc clock_loads {net} {
     return $loads
 }
 
-# Registers and macros below a clock net, through buffers and gates.
-proc clock_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach pin [clock_loads $net] {
-            set inst [$pin getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } elseif {[string match ICG* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } else {
-                lappend sinks $pin
-            }
-        }
-    }
-    return $sinks
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
 }
 
 proc arrival {pin} {
@@ -78,45 +61,22 @@ proc new_buffer {master name x y feed} {
     return $buffer
 }
 
-# A chain of buffers between a pin and the net that fed it, spread evenly from the net's driver to the pin.
-proc delay_chain {pin stages name {master BUFx12_ASAP7_75t_L}} {
-    set feed [$pin getNet]
-    lassign [centre [list $pin]] x y
-    set driver ""
-    foreach iterm [$feed getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        }
+proc move_loads {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
     }
-    if {$driver ne ""} {
-        lassign [centre [list $driver]] dx dy
-    } else {
-        lassign [list $x $y] dx dy
-    }
-    $pin disconnect
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set share [expr {($stage + 1.0) / ($stages + 1)}]
-        set buffer [new_buffer $master ${name}_$stage [expr {$dx + ($x - $dx) * $share}] \
-            [expr {$dy + ($y - $dy) * $share}] $feed]
-        set feed [[$buffer findITerm Y] getNet]
-    }
-    $pin connect $feed
+}
+
+proc tidy {name} {
+    return [regsub -all {\W+} $name _]
 }
 
 # CLOCK LOAD ESTIMATE
 # Input capacitance at SS in fF, and 0.17 fF/um of M5 for a group's wire, taken as its half perimeter grown by the
 # square root of its pin count.
-set pin_caps {BUFx12_ASAP7_75t_L 1.16 BUFx16f_ASAP7_75t_L 2.26 BUFx24_ASAP7_75t_L 2.27 ICGx4_ASAP7_75t_L 2.13
-    ICGx5_ASAP7_75t_L 2.13 ICGx8DC_ASAP7_75t_L 5.75 fakeram_256x128 2.0}
-
-proc group_load {group} {
-    set cap 0.0
-    foreach item $group {
-        set master [[[lindex $item 2] getInst] getMaster]
-        set cap [expr {$cap + ([dict exists $::pin_caps [$master getName]] ? [dict get $::pin_caps [$master getName]] : 0.5)}]
-    }
-    return [expr {$cap + 0.17 * [group_span $group] * (1 + sqrt([llength $group]) / 3)}]
-}
+set pin_caps {BUFx12f_ASAP7_75t_L 2.26 BUFx16f_ASAP7_75t_L 2.26 BUFx24_ASAP7_75t_L 2.27 BUFx16f_ASAP7_75t_SL 2.34
+    BUFx24_ASAP7_75t_SL 2.35 ICGx5_ASAP7_75t_L 2.13 ICGx8DC_ASAP7_75t_L 5.75 fakeram_256x128 2.0}
 
 proc group_span {group} {
     set xs [lsort -real [lmap item $group {lindex $item 0}]]
@@ -124,11 +84,34 @@ proc group_span {group} {
     return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
 }
 
+proc group_load {group} {
+    set cap 0.0
+    foreach item $group {
+        set master [[[[lindex $item 2] getInst] getMaster] getName]
+        set cap [expr {$cap + ([dict exists $::pin_caps $master] ? [dict get $::pin_caps $master] : 0.5)}]
+    }
+    return [expr {$cap + 0.17 * [group_span $group] * (1 + sqrt([llength $group]) / 3)}]
+}
+
+proc items {pins} {
+    return [lmap pin $pins {list {*}[centre [list $pin]] $pin}]
+}
+
+# A driver fixed at an anchor point, as a tap buffer is, counts the anchor into the span of its loads.
+proc fits {items count span load {anchor {}}} {
+    if {[llength $anchor]} {
+        set wire [group_span [concat $items [list [list {*}$anchor ""]]]]
+    } else {
+        set wire [group_span $items]
+    }
+    set cap [expr {[group_load $items] + 0.17 * max(0, $wire - [group_span $items])}]
+    return [expr {[llength $items] <= $count && $wire <= $span && $cap <= $load}]
+}
+
 # Items are {x y iterm}. A group splits at the median of its longer spread until it holds at most count items
 # within span um and within load fF.
-proc split_groups {items count span load} {
-    if {[llength $items] <= 1 ||
-        ([llength $items] <= $count && [group_span $items] <= $span && [group_load $items] <= $load)} {
+proc split_groups {items count span load {anchor {}}} {
+    if {[llength $items] <= 1 || [fits $items $count $span $load $anchor]} {
         return [list $items]
     }
     set xs [lsort -real [lmap item $items {lindex $item 0}]]
@@ -136,48 +119,21 @@ proc split_groups {items count span load} {
     set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
     set sorted [lsort -real -index $axis $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span $load] \
-                   [split_groups [lrange $sorted $half end] $count $span $load]]
-}
-
-proc items {pins} {
-    return [lmap pin $pins {list {*}[centre [list $pin]] $pin}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span $load $anchor] \
+                   [split_groups [lrange $sorted $half end] $count $span $load $anchor]]
 }
 
 # One level of buffers between a net and the given loads on it, one buffer at the centre of each group.
-# Returns the new buffers' inputs as items.
-proc buffer_level {net loads master count span load prefix} {
-    set parents {}
+proc buffer_level {net loads master limits prefix {grouped_only 0}} {
     set index 0
-    foreach group [split_groups [items $loads] $count $span $load] {
-        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-        set buffer [new_buffer $master ${prefix}_$index $x $y $net]
-        set output [[$buffer findITerm Y] getNet]
-        foreach item $group {
-            set pin [lindex $item 2]
-            $pin disconnect
-            $pin connect $output
-        }
-        lappend parents [$buffer findITerm A]
+    foreach group [split_groups [items $loads] {*}$limits] {
+        if {$grouped_only && [llength $group] == 1} continue
+        set pins [lmap item $group {lindex $item 2}]
+        set buffer [new_buffer $master ${prefix}_$index {*}[centre $pins] $net]
+        move_loads $pins [[$buffer findITerm Y] getNet]
         incr index
     }
-    return $parents
-}
-
-proc tidy {name} {
-    return [regsub -all {\W+} $name _]
-}
-
-# SRAM CLOCK PINS
-# The SRAMs come off the tree while it is built and go back on at the registers' mean latency.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        set pin [$inst findITerm clk]
-        lappend sram_pins $pin
-        $pin disconnect
-    }
+    return $index
 }
 
 # INPUT PORT BUFFERS
@@ -203,297 +159,502 @@ foreach bterm [$block getBTerms] {
 }
 puts "$port_buffers input ports buffered"
 
-# TREE SHAPE
-# The tree is built here rather than by clock_tree_synthesis, which gave every bank gate a BUFx24 root and one or two
-# levels of its own. Below its unit gate a register sees a fanout buffer and its bank gate, or a fanout buffer and a
-# leaf buffer. A bank gate with many or scattered registers drives leaf buffers of its own and hangs on the unit gate
-# directly, at the same depth. BUFx24 levels go between a unit gate and its loads only where the gate can't drive
-# them. Limits are a load count, a span (half perimeter, um) and a load estimate (fF) that keep the clock
-# transition under 70 ps at SS.
+# TREE LIMITS
+# Each limit is a load count, a span (half perimeter, um) and a load estimate (fF), chosen to keep the clock
+# transition under 70 ps at SS. Every gate drives leaf buffers, as a stand-in buffer does for the sinks that no gate
+# clocks, so that every register and SRAM sits one gate and one leaf buffer below a tap. A gate whose loads are too
+# many or too spread gets fanout buffers, in wider groups where the narrow ones would hold one load each. A tap
+# takes as many buffers in parallel as its loads need.
+set leaf_master BUFx16f_ASAP7_75t_L
 set leaf_limits {40 40 48}
-set fanout_limits {12 100 80}
-set direct_limits {40 50 42}
-set unit_limits {6 100 40}
-set driver_limits {24 180 90}
-set upper_limits {12 160 85}
+set gate_limits {8 80 40}
+set upper_limits {4 150 45}
+set fanout_master BUFx24_ASAP7_75t_L
+set standin_master BUFx12f_ASAP7_75t_L
+set tap_limits {8 70 45}
 
-# UNIT AND BANK GATES
-set unit_gates {}
-foreach clock {core_clk axi_clk} {
-    foreach pin [clock_loads [$block findNet $clock]] {
-        if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
-            lappend unit_gates [$pin getInst]
-        }
-    }
+# The trunk's buffers are SLVT BUFx16f, faster than BUFx24 at the trunk's loads, and the taps and any node whose
+# load passes 30 fF take BUFx24. Six LVT stages took 264 ps from the root to a gate at SS, SLVT 38 ps less.
+# Inverters were no faster, since their input pins load each stage three times as much.
+set trunk_master BUFx16f_ASAP7_75t_SL
+set heavy_master BUFx24_ASAP7_75t_SL
+set tap_master BUFx24_ASAP7_75t_SL
+set trunk_segment 90.0
+
+# Gates are LVT and sized for the load they drive. The DC cells are fast but load their tap with 5.75 fF.
+proc size_gate {gate} {
+    set load [group_load [items [clock_loads [[$gate findITerm GCLK] getNet]]]]
+    set master [expr {$load <= 8 ? "ICGx5_ASAP7_75t_L" : "ICGx8DC_ASAP7_75t_L"}]
+    $gate swapMaster [$::db findMaster $master]
 }
 
-set counts {direct 0 buffered 0 leaf 0 fanout 0}
-foreach unit $unit_gates {
-    set unit_net [[$unit findITerm GCLK] getNet]
-    set unit_name [tidy [$unit getName]]
-    set direct {}
-    set registers {}
-    foreach pin [clock_loads $unit_net] {
-        set gate [$pin getInst]
-        if {![string match ICG* [[$gate getMaster] getName]]} {
-            lappend registers $pin
+# GATE SUBTREES
+# Built from the bottom up. A gate below another gate (a unit gate's bank gates) is built first and counts as one
+# load of its parent. Every gate stands at the centre of its loads.
+set counts {gates 0 leaf 0 fanout 0}
+proc build_gate {gate} {
+    global counts leaf_master leaf_limits gate_limits upper_limits fanout_master
+    set net [[$gate findITerm GCLK] getNet]
+    $net setSigType CLOCK
+    set sinks {}
+    foreach pin [clock_loads $net] {
+        if {[is_gate [$pin getInst]]} {
+            build_gate [$pin getInst]
+        } else {
+            lappend sinks $pin
+        }
+    }
+    set name [tidy [$gate getName]]
+    if {[llength $sinks]} {
+        dict incr counts leaf [buffer_level $net $sinks $leaf_master $leaf_limits ${name}_leaf]
+    }
+    set level 0
+    set limits $gate_limits
+    while {![fits [items [clock_loads $net]] {*}$gate_limits]} {
+        set loads [clock_loads $net]
+        if {[llength [split_groups [items $loads] {*}$limits]] == [llength $loads]} {
+            if {$limits eq $upper_limits} break
+            set limits $upper_limits
             continue
         }
-        set bank_net [[$gate findITerm GCLK] getNet]
-        set bank_registers [clock_loads $bank_net]
-        set bank_items [items $bank_registers]
-        if {[llength $bank_registers] <= [lindex $direct_limits 0] && [group_span $bank_items] <= [lindex $direct_limits 1] &&
-            [group_load $bank_items] <= [lindex $direct_limits 2]} {
-            # Drives its registers itself, from their centre.
-            $gate swapMaster [$db findMaster [expr {[llength $bank_registers] > 12 ? "ICGx8DC_ASAP7_75t_L" : "ICGx5_ASAP7_75t_L"}]]
-            place_at $gate {*}[centre $bank_registers]
-            lappend direct $pin
-            dict incr counts direct
-        } else {
-            set leaves [buffer_level $bank_net $bank_registers BUFx16f_ASAP7_75t_L {*}$leaf_limits \
-                [tidy [$gate getName]]_leaf]
-            $gate swapMaster [$db findMaster [expr {[llength $leaves] > 6 ? "ICGx8DC_ASAP7_75t_L" : "ICGx4_ASAP7_75t_L"}]]
-            place_at $gate {*}[centre $leaves]
-            dict incr counts buffered
-            dict incr counts leaf [llength $leaves]
-        }
-    }
-    set fanout_loads $direct
-    if {[llength $registers]} {
-        set leaves [buffer_level $unit_net $registers BUFx16f_ASAP7_75t_L {*}$leaf_limits ${unit_name}_leaf]
-        dict incr counts leaf [llength $leaves]
-        set fanout_loads [concat $fanout_loads $leaves]
-    }
-    if {[llength $fanout_loads]} {
-        set buffers [buffer_level $unit_net $fanout_loads BUFx24_ASAP7_75t_L {*}$fanout_limits ${unit_name}_fanout]
-        dict incr counts fanout [llength $buffers]
-    }
-    # More levels of BUFx24 only where the unit gate alone can't drive its loads.
-    set level 0
-    set loads [clock_loads $unit_net]
-    while {[llength [split_groups [items $loads] {*}$unit_limits]] > 1} {
-        set limits $upper_limits
-        if {[llength [split_groups [items $loads] {*}$driver_limits]] == 1 ||
-            [llength [split_groups [items $loads] {*}$limits]] == [llength $loads]} {
-            set limits {1000 10000 10000}
-        }
-        buffer_level $unit_net $loads BUFx24_ASAP7_75t_L {*}$limits ${unit_name}_upper_$level
-        set loads [clock_loads $unit_net]
+        dict incr counts fanout [buffer_level $net $loads $fanout_master $limits ${name}_fanout_$level 1]
         incr level
     }
-    $unit swapMaster [$db findMaster ICGx8DC_ASAP7_75t_L]
-    place_at $unit {*}[centre $loads]
-    puts [format "%s at %.1f %.1f, %d registers, %d direct banks, %d loads, %d upper levels" [$unit getName] \
-        {*}[centre $loads] [llength $registers] [llength $direct] [llength $loads] $level]
-}
-puts "bank gates: [dict get $counts direct] drive their registers, [dict get $counts buffered] drive leaf buffers"
-puts "leaf buffers [dict get $counts leaf], fanout buffers [dict get $counts fanout]"
-
-# Every other gate, should one hang elsewhere, is LVT at least.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-        puts "gate [$inst getName] outside the unit and bank levels"
-        $inst swapMaster [$db findMaster ICGx2_ASAP7_75t_L]
-    }
+    size_gate $gate
+    place_at $gate {*}[centre [clock_loads $net]]
+    dict incr counts gates
 }
 
-# TRUNK
-# Registers on a clock port get a leaf buffer, like those below a gate. The port's loads are grouped under BUFx24
-# branch buffers, a hub at the branches' centre takes them, and the root sits just inside the north edge below the
-# port with repeaters down to the hub.
-set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
-set balance_points {}
 foreach clock {core_clk axi_clk} {
-    set net [$block findNet $clock]
-    set registers {}
-    foreach pin [clock_loads $net] {
-        if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
-            lappend balance_points $pin
-        } else {
-            lappend registers $pin
+    foreach pin [clock_loads [$block findNet $clock]] {
+        if {[is_gate [$pin getInst]]} {
+            build_gate [$pin getInst]
         }
     }
-    if {[llength $registers]} {
-        lappend balance_points {*}[buffer_level $net $registers BUFx12_ASAP7_75t_L {*}$leaf_limits ${clock}_leaf]
-    }
-    set branches [buffer_level $net [clock_loads $net] BUFx24_ASAP7_75t_L 5 200 90 ${clock}_branch]
-    set port_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-    set x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
-    set y [expr {$core_top - 2}]
-    if {[llength $branches] > 1} {
-        buffer_level $net $branches BUFx24_ASAP7_75t_L 1000 10000 10000 ${clock}_hub
-    }
-    set top [lindex [clock_loads $net] 0]
-    buffer_level $net [list $top] BUFx24_ASAP7_75t_L 1 10000 10000 ${clock}_root
-    set root [[lindex [clock_loads $net] 0] getInst]
-    place_at $root $x $y
-    # A BUFx24 drives about 100 um of M5 within the slew limit, so the root gets repeaters beyond that.
-    lassign [centre [list $top]] top_x top_y
-    set repeaters [expr {int(ceil((abs($top_x - $x) + abs($top_y - $y)) / 100.0)) - 1}]
-    if {$repeaters > 0} {
-        delay_chain $top $repeaters ${clock}_repeater BUFx24_ASAP7_75t_L
-    }
-    puts [format "%s: %d branch buffers, root at %.1f %.1f, %d repeaters to %.1f %.1f" $clock [llength $branches] \
-        $x $y $repeaters $top_x $top_y]
 }
+foreach inst [$block getInsts] {
+    if {[is_gate $inst] && [[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        puts "gate [$inst getName] is off both trees"
+    }
+}
+puts "[dict get $counts gates] gates, [dict get $counts leaf] leaf buffers, [dict get $counts fanout] fanout buffers"
+
+# TAPS
+# The core trunk is an H-tree over the band between the macro rows: each level halves the longer side of its
+# rectangle, and the taps stand at the centres of the smallest ones. Every tap lies the same wire length from the
+# centre, and the taps' rectangles reach the macros' clock ends.
+set core [$block getCoreArea]
+set band_bottom [expr {double([$core yMin]) / $dbu}]
+set band_top [expr {double([$core yMax]) / $dbu}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+        set band_bottom [expr {max($band_bottom, double([$box yMax]) / $dbu)}]
+    } else {
+        set band_top [expr {min($band_top, double([$box yMin]) / $dbu)}]
+    }
+}
+set band [list [expr {double([$core xMin]) / $dbu}] $band_bottom [expr {double([$core xMax]) / $dbu}] $band_top]
+set tap_levels 4
+
+# A node is {x y children}.
+proc htree {x1 y1 x2 y2 levels} {
+    set x [expr {($x1 + $x2) / 2.0}]
+    set y [expr {($y1 + $y2) / 2.0}]
+    if {$levels == 0} {
+        return [list $x $y {}]
+    }
+    if {$x2 - $x1 >= $y2 - $y1} {
+        set children [list [htree $x1 $y1 $x $y2 [expr {$levels - 1}]] [htree $x $y1 $x2 $y2 [expr {$levels - 1}]]]
+    } else {
+        set children [list [htree $x1 $y1 $x2 $y [expr {$levels - 1}]] [htree $x1 $y $x2 $y2 [expr {$levels - 1}]]]
+    }
+    return [list $x $y $children]
+}
+
+proc tap_points {node} {
+    lassign $node x y children
+    if {![llength $children]} {
+        return [list [list $x $y]]
+    }
+    return [concat {*}[lmap child $children {tap_points $child}]]
+}
+
+proc distance {x1 y1 x2 y2} {
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set hub [htree {*}$band $tap_levels]
+set taps [tap_points $hub]
+puts [format "%d taps, hub at %.1f %.1f" [llength $taps] {*}[lrange $hub 0 1]]
+
+# STAND-IN BUFFERS
+# Registers and SRAMs on a clock port go to the nearest tap (the axi_clk tap for its own port). At each tap a
+# stand-in buffer takes the place of a gate and drives their leaf buffers, so that they sit as deep as gated ones.
+proc standins {clock points} {
+    global block leaf_master leaf_limits standin_master counts
+    set net [$block findNet $clock]
+    set groups {}
+    foreach pin [clock_loads $net] {
+        if {[is_gate [$pin getInst]]} continue
+        lassign [centre [list $pin]] x y
+        set best 0
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            if {[distance $x $y {*}[lindex $points $index]] < [distance $x $y {*}[lindex $points $best]]} {
+                set best $index
+            }
+        }
+        dict lappend groups $best $pin
+    }
+    dict for {index pins} $groups {
+        set name ${clock}_ungated_$index
+        set standin [new_buffer $standin_master $name {*}[centre $pins] $net]
+        set output [[$standin findITerm Y] getNet]
+        move_loads $pins $output
+        dict incr counts leaf [buffer_level $output $pins $leaf_master $leaf_limits ${name}_leaf]
+        place_at $standin {*}[centre [clock_loads $output]]
+        puts [format "%s: %d sinks at tap %.1f %.1f" $name [llength $pins] {*}[lindex $points $index]]
+    }
+}
+standins core_clk $taps
+
+# CORE TRUNK
+# The root stands just inside the north edge below the port, with repeaters at most trunk_segment um apart down to
+# the hub. Below the hub every node of the H-tree has a buffer, and each tap one buffer per group of its loads.
+set core_top [expr {double([$core yMax]) / $dbu}]
+proc port_point {clock} {
+    set box [[lindex [[$::block findBTerm $clock] getBPins] 0] getBBox]
+    return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $::dbu}] [expr {$::core_top - 1.5}]]
+}
+
+# Points spread evenly along the path down from the start to the end's height, then across.
+proc path_points {start end count} {
+    lassign $start x1 y1
+    lassign $end x2 y2
+    set down [expr {abs($y1 - $y2)}]
+    set length [expr {$down + abs($x1 - $x2)}]
+    set points {}
+    for {set index 1} {$index <= $count} {incr index} {
+        set along [expr {$length * $index / ($count + 1)}]
+        if {$along <= $down} {
+            lappend points [list $x1 [expr {$y1 + ($y2 > $y1 ? $along : -$along)}]]
+        } else {
+            lappend points [list [expr {$x1 + ($x2 > $x1 ? 1 : -1) * ($along - $down)}] $y2]
+        }
+    }
+    return $points
+}
+
+# Loads of a clock port net by their nearest tap.
+proc tap_loads {net points} {
+    set by_tap {}
+    foreach pin [clock_loads $net] {
+        lassign [centre [list $pin]] x y
+        set best 0
+        for {set index 1} {$index < [llength $points]} {incr index} {
+            if {[distance $x $y {*}[lindex $points $index]] < [distance $x $y {*}[lindex $points $best]]} {
+                set best $index
+            }
+        }
+        dict lappend by_tap $best $pin
+    }
+    return $by_tap
+}
+
+set tap_buffer_list {}
+proc tap_buffers {point feed loads prefix} {
+    global tap_master tap_limits tap_buffer_list
+    set index 0
+    foreach group [split_groups [items $loads] {*}$tap_limits $point] {
+        if {![fits $group {*}$tap_limits $point]} {
+            puts [format "%s_%d: a load %.1f um from the tap at %.1f %.1f" $prefix $index \
+                [tcl::mathfunc::max {*}[lmap item $group {distance {*}[lrange $item 0 1] {*}$point}]] {*}$point]
+        }
+        set buffer [new_buffer $tap_master ${prefix}_$index {*}$point $feed]
+        dict lappend tap_buffer_list [lindex [split $prefix _] 0]_clk $buffer
+        move_loads [lmap item $group {lindex $item 2}] [[$buffer findITerm Y] getNet]
+        incr index
+    }
+    return $index
+}
+
+# Returns the number of taps below the node that have loads, and builds nothing for a node without any. The last
+# node above the taps has one buffer for each tap, since a busy tap takes a dozen buffers or more.
+proc build_node {node feed prefix} {
+    global trunk_master taps loads_by_tap
+    lassign $node x y children
+    if {![llength [lindex $children 0 2]]} {
+        set used 0
+        set side 0
+        foreach child $children {
+            set index [lsearch -exact $taps [lrange $child 0 1]]
+            if {[dict exists $loads_by_tap $index]} {
+                set driver [new_buffer $trunk_master ${prefix}_$side $x $y $feed]
+                tap_buffers [lrange $child 0 1] [[$driver findITerm Y] getNet] [dict get $loads_by_tap $index] \
+                    ${prefix}_$side
+                incr used
+            }
+            incr side
+        }
+        return $used
+    }
+    set buffer [new_buffer $trunk_master $prefix $x $y $feed]
+    set used 0
+    set side 0
+    foreach child $children {
+        incr used [build_node $child [[$buffer findITerm Y] getNet] ${prefix}_$side]
+        incr side
+    }
+    if {!$used} {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    return $used
+}
+
+set port_net [$block findNet core_clk]
+set loads_by_tap [tap_loads $port_net $taps]
+set root_point [port_point core_clk]
+set hub_point [lrange $hub 0 1]
+set repeaters [expr {max(0, int(ceil([distance {*}$root_point {*}$hub_point] / $trunk_segment)) - 1)}]
+set root [new_buffer $trunk_master core_clk_root {*}$root_point $port_net]
+set feed [[$root findITerm Y] getNet]
+set index 0
+foreach point [path_points $root_point $hub_point $repeaters] {
+    set feed [[[new_buffer $trunk_master core_clk_repeater_$index {*}$point $feed] findITerm Y] getNet]
+    incr index
+}
+set used_taps [build_node $hub $feed core_clk_trunk]
+puts [format "core_clk: root at %.1f %.1f, %d repeaters, %d of %d taps used" {*}$root_point $repeaters $used_taps \
+    [llength $taps]]
+
+# Stage points of the core trunk from the root to a tap, and the wire length of each stage.
+set stages [list $root_point {*}[path_points $root_point $hub_point $repeaters]]
+set node $hub
+while {1} {
+    lappend stages [lrange $node 0 1]
+    if {![llength [lindex $node 2]]} break
+    set node [lindex $node 2 0]
+}
+set lengths {}
+for {set index 1} {$index < [llength $stages]} {incr index} {
+    lappend lengths [distance {*}[lindex $stages [expr {$index - 1}]] {*}[lindex $stages $index]]
+}
+set trunk_length [tcl::mathop::+ {*}$lengths]
+puts [format "core trunk: %d stages, %.1f um from the root to each tap" [llength $stages] $trunk_length]
+
+# AXI TRUNK
+# axi_clk has one tap at the centre of its loads. Its trunk has as many buffers as the core trunk has stages to a
+# tap, spaced like them along a path that runs down from the root, across and back up to the tap, first as long as
+# the core trunk. Its depth below the tap is set by the gates as in the core tree.
+set axi_net [$block findNet axi_clk]
+set axi_root_point [port_point axi_clk]
+set axi_loads [clock_loads $axi_net]
+set axi_tap [centre $axi_loads]
+set standin_tap [list $axi_tap]
+standins axi_clk $standin_tap
+set axi_loads [clock_loads $axi_net]
+set axi_tap [centre $axi_loads]
+
+# Points at the given lengths along a path through the corners, start and end included.
+proc stage_points {corners lengths} {
+    set points [list [lindex $corners 0]]
+    set along 0.0
+    foreach length [lrange $lengths 0 end-1] {
+        set along [expr {$along + $length}]
+        set walked 0.0
+        set point [lindex $corners end]
+        for {set index 1} {$index < [llength $corners]} {incr index} {
+            lassign [lindex $corners [expr {$index - 1}]] ax ay
+            lassign [lindex $corners $index] bx by
+            set leg [distance $ax $ay $bx $by]
+            if {$walked + $leg >= $along} {
+                set share [expr {$leg > 0 ? ($along - $walked) / $leg : 0}]
+                set point [list [expr {$ax + ($bx - $ax) * $share}] [expr {$ay + ($by - $ay) * $share}]]
+                break
+            }
+            set walked [expr {$walked + $leg}]
+        }
+        lappend points $point
+    }
+    lappend points [lindex $corners end]
+    return $points
+}
+
+proc walked {points} {
+    set length 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set length [expr {$length + [distance {*}[lindex $points [expr {$index - 1}]] {*}[lindex $points $index]]}]
+    }
+    return $length
+}
+
+# The path runs down from the root to a turn, away from the tap by an excursion, back across at the turn and up
+# to the tap. It has the core trunk's stages, stretched to the length asked for. The turn's height and then the
+# excursion are found by bisection, since a stage that spans a corner is shorter than its share of the path.
+proc axi_path {length} {
+    global axi_root_point axi_tap band_bottom lengths trunk_length
+    lassign $axi_root_point x1 y1
+    lassign $axi_tap x2 y2
+    set away [expr {$x1 >= $x2 ? 1 : -1}]
+    set stretched [lmap stage $lengths {expr {$stage * $length / $trunk_length}}]
+    set floor [expr {$band_bottom + 2}]
+    set top [expr {min($y1, $y2) - 5}]
+    set excursion 0.0
+    set low $floor
+    set high $top
+    for {set step 0} {$step < 30} {incr step} {
+        set turn [expr {($low + $high) / 2}]
+        set corners [list $axi_root_point [list $x1 $turn] [list $x1 [expr {$turn + 4}]] [list $x2 [expr {$turn + 4}]] \
+            $axi_tap]
+        if {[walked [stage_points $corners $stretched]] < $length} {
+            set high $turn
+        } else {
+            set low $turn
+        }
+    }
+    if {$turn - $floor < 1} {
+        set low 0.0
+        set high 300.0
+        for {set step 0} {$step < 30} {incr step} {
+            set excursion [expr {($low + $high) / 2}]
+            set far [expr {$x1 + $away * $excursion}]
+            set corners [list $axi_root_point [list $x1 $floor] [list $far $floor] [list $far [expr {$floor + 4}]] \
+                [list $x2 [expr {$floor + 4}]] $axi_tap]
+            if {[walked [stage_points $corners $stretched]] < $length} {
+                set low $excursion
+            } else {
+                set high $excursion
+            }
+        }
+    }
+    return [stage_points $corners $stretched]
+}
+
+set points [axi_path $trunk_length]
+set root [new_buffer $trunk_master axi_clk_root {*}[lindex $points 0] $axi_net]
+set feed [[$root findITerm Y] getNet]
+set index 0
+foreach point [lrange $points 1 end-1] {
+    set feed [[[new_buffer $trunk_master axi_clk_trunk_$index {*}$point $feed] findITerm Y] getNet]
+    incr index
+}
+set axi_taps [tap_buffers $axi_tap $feed $axi_loads axi_clk_tap]
+puts [format "axi_clk: tap at %.1f %.1f for %d loads, %.1f um of trunk (core %.1f), %d tap buffers" \
+    {*}$axi_tap [llength $axi_loads] [walked $points] $trunk_length $axi_taps]
+
+# TRUNK SIZES
+set resized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $trunk_master} continue
+    set output [$inst findITerm Y]
+    if {![fits [items [clock_loads [$output getNet]]] 1000 1000 30 [centre [list $output]]]} {
+        $inst swapMaster [$db findMaster $heavy_master]
+        incr resized
+    }
+}
+puts "$resized trunk buffers resized to $heavy_master"
 detailed_placement
 
-# UNIT BALANCE
-# Each unit gate and each port register's leaf buffer gets a chain of BUFx12 (about 26 ps each at SS) that brings
-# the latest register below it up to, but not past, the latest register of the block.
+# AXI BALANCE
+# The axi_clk trunk drives one load a stage, where the core trunk's stages branch. Its buffers take the master, of a
+# few, that brings its tap nearest the mean of the core taps without passing it, and its path is then stretched by
+# up to 300 um until the tap meets that mean. Parasitics are estimated again after every change, since the nets of a
+# swapped cell lose theirs.
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 estimate_parasitics -placement
-set latest_by_point {}
-foreach pin $balance_points {
-    set output [[$pin getInst] findITerm [expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? "GCLK" : "Y"}]]
-    set times [lmap sink [clock_sinks [$output getNet]] {arrival $sink}]
-    set times [lsort -real [lsearch -all -inline -regexp $times {^-?[0-9.]+$}]]
-    dict set latest_by_point $pin [list [lindex $times 0] [lindex $times end]]
+proc tap_arrival {buffers} {
+    set times [lmap buffer $buffers {arrival [$buffer findITerm A]}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set latest [tcl::mathfunc::max {*}[lmap range [dict values $latest_by_point] {lindex $range 1}]]
-set index 0
-dict for {pin range} $latest_by_point {
-    lassign $range early late
-    set stages [expr {int(floor(($latest - $late + 5) / 26.0))}]
-    puts [format "%s: %.1f to %.1f ps, %d buffers" [[$pin getInst] getName] $early $late $stages]
-    if {$stages > 0} {
-        delay_chain $pin $stages branch_delay_$index
-    }
-    incr index
+set core_tap [tap_arrival [dict get $tap_buffer_list core_clk]]
+set axi_chain {}
+for {set index 0} {[$block findInst axi_clk_trunk_$index] ne "NULL"} {incr index} {
+    lappend axi_chain [$block findInst axi_clk_trunk_$index]
 }
-detailed_placement
 
-# FINE BALANCE
-# Inside a unit the registers still spread by up to 90 ps, mostly with their distance from the unit gate. Every gate
-# or buffer that drives registers gets the same kind of chain at its input, against the same latest register.
-estimate_parasitics -placement
-set drivers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-        set input [$inst findITerm A]
-        set output [$inst findITerm Y]
-    } elseif {[string match ICG* $master]} {
-        set input [$inst findITerm CLK]
-        set output [$inst findITerm GCLK]
-    } else {
-        continue
+proc axi_gap {master extra} {
+    foreach inst $::axi_chain point [lrange [axi_path [expr {$::trunk_length + $extra}]] 1 end-1] {
+        $inst swapMaster [$::db findMaster $master]
+        place_at $inst {*}$point
     }
-    # Gate outputs from synthesis are signal nets; the tree's own nets are clock nets.
-    if {[$output getNet] eq "NULL" || ([string match BUF* $master] && [[$output getNet] getSigType] ne "CLOCK")} continue
-    set times {}
-    foreach pin [clock_loads [$output getNet]] {
-        set load [[$pin getInst] getMaster]
-        if {[$load isSequential] && ![string match ICG* [$load getName]]} {
-            lappend times [arrival $pin]
-        }
-    }
-    set times [lsearch -all -inline -regexp $times {^-?[0-9.]+$}]
-    if {[llength $times]} {
-        lappend drivers [list $input [tcl::mathfunc::max {*}$times]]
-    }
+    estimate_parasitics -placement
+    set gap [expr {[tap_arrival [dict get $::tap_buffer_list axi_clk]] - $::core_tap}]
+    puts [format "axi_clk trunk in %s, %.0f um longer than the core trunk: tap %.1f ps from the core taps' mean" \
+        $master $extra $gap]
+    return $gap
 }
-set chained 0
-set index 0
-foreach entry $drivers {
-    lassign $entry input late
-    set stages [expr {int(floor(($latest - $late - 5) / 26.0))}]
-    if {$stages > 0} {
-        delay_chain $input $stages leaf_delay_$index
-        incr chained $stages
-    }
-    incr index
-}
-puts "fine balance: [llength $drivers] register drivers, $chained chain buffers"
-detailed_placement
 
-# SRAMS BACK ON THE TREE
-# The SRAMs go back in pairs, each pair on a BUFx24 at its clock pins, fed from the nearest ungated tree buffer
-# through a chain that brings the pins to the registers' mean late latency.
-estimate_parasitics -placement
-set times {}
-foreach clock {core_clk axi_clk} {
-    foreach pin [clock_sinks [$block findNet $clock]] {
-        set time [arrival $pin]
-        if {[string is double -strict $time]} {
-            lappend times $time
+set best ""
+foreach master {BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx24_ASAP7_75t_L} {
+    set gap [axi_gap $master 0]
+    if {$best eq "" || ($gap <= 0 && ([lindex $best 1] > 0 || $gap > [lindex $best 1])) ||
+        ($gap > 0 && [lindex $best 1] > 0 && $gap < [lindex $best 1])} {
+        set best [list $master $gap]
+    }
+}
+lassign $best master gap
+set extra 0.0
+if {$gap < -5} {
+    set low 0.0
+    set high 300.0
+    for {set step 0} {$step < 6} {incr step} {
+        set extra [expr {($low + $high) / 2}]
+        if {[axi_gap $master $extra] < 0} {
+            set low $extra
+        } else {
+            set high $extra
         }
     }
+    set extra $low
 }
-set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-puts [format "register mean latency %.1f ps (late)" $target]
-set ungated {}
-set nets [list [$block findNet core_clk]]
-while {[llength $nets]} {
-    set nets [lassign $nets net]
-    foreach pin [clock_loads $net] {
-        set inst [$pin getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-            lappend ungated $inst
-            lappend nets [[$inst findITerm Y] getNet]
-        }
-    }
-}
-set sram_buffers {}
-set index 0
-foreach group [split_groups [items $sram_pins] 2 40 30] {
-    set pins [lmap item $group {lindex $item 2}]
-    lassign [centre $pins] x y
-    set nearest ""
-    set best 1e9
-    foreach buffer $ungated {
-        lassign [centre [list [$buffer findITerm Y]]] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $buffer
-        }
-    }
-    set buffer [new_buffer BUFx24_ASAP7_75t_L sram_clock_$index $x $y [[$nearest findITerm Y] getNet]]
-    foreach pin $pins {
-        $pin connect [[$buffer findITerm Y] getNet]
-    }
-    lappend sram_buffers $buffer
-    incr index
-}
-estimate_parasitics -placement
-set index 0
-foreach buffer $sram_buffers {
-    set pin [lindex [clock_loads [[$buffer findITerm Y] getNet]] 0]
-    set stages [expr {max(0, round(($target - [arrival $pin]) / 27.0))}]
-    if {$stages > 0} {
-        delay_chain [$buffer findITerm A] $stages sram_delay_$index
-    }
-    incr index
-}
+set gap [axi_gap $master $extra]
 detailed_placement
-estimate_parasitics -placement
-foreach pin $sram_pins {
-    puts [format "%s clock at %.1f ps" [[$pin getInst] getName] [arrival $pin]]
-}
 
 # TRUNK RULE
 # The width table of M6 and M7 allows 32 nm and then 160 nm only, so the trunk's rule doubles the spacing alone.
-create_ndr -name clock_trunk -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+# Every net of the tree is a clock net, and each one that drives a buffer or gate takes the rule. The global router
+# holds clock nets without register or SRAM pins to the clock layers, M6 and M7, which route.tcl sets.
+create_ndr -name clock_trunk -width *1 -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+set tree_nets [list [$block findNet core_clk] [$block findNet axi_clk]]
+while {[llength $tree_nets]} {
+    set tree_nets [lassign $tree_nets net]
+    $net setSigType CLOCK
+    set drives_cells 0
     foreach pin [clock_loads $net] {
-        if {[regexp {^(BUF|ICG)} [[[$pin getInst] getMaster] getName]]} {
-            assign_ndr -ndr clock_trunk -net [$net getName]
-            incr trunk_nets
-            break
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend tree_nets [[$inst findITerm Y] getNet]
+            set drives_cells 1
+        } elseif {[string match ICG* $master]} {
+            lappend tree_nets [[$inst findITerm GCLK] getNet]
+            set drives_cells 1
         }
+    }
+    if {$drives_cells} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_nets
     }
 }
 puts "$trunk_nets clock nets on the trunk rule"
 
 # TIMING AFTER THE TREE
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 write_db $build/9_tree.odb
+
+# SCAN ORDER
+# The chains are cut again so that the flops of one clock net follow each other, which keeps scan hops off the skew
+# between leaves and saves most of their hold buffers.
+source flow/scan_reorder.tcl
 
 # SETUP AT SS
 # Setup repair runs with the shift enable held low, as sign-off's functional mode holds it, because shifting runs at

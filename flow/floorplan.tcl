@@ -23,20 +23,27 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
+# The outline was frozen at RTL freeze, when 52% utilization of the first 3-lane netlist gave a core of 294.84 um a
+# side. A later netlist keeps it, and stops here if its cells would fill more than 70% of the core.
+set die_width 297.0
+set die_height 297.0
+set margin 1.08
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set max_utilization 0.70
+
 # Taps are estimated at one per 25 um of row outside the macros. The grid stage inserts the real ones.
-set utilization 0.52
 set tap [$db findMaster TAPCELL_ASAP7_75t_L]
 set tap_share [expr {double([$tap getWidth]) / (25 * $dbu)}]
-set core_area [expr {($cell_area + $macro_area * (1 - $tap_share)) / ($utilization - $tap_share)}]
-set site_width 0.054
-set row_height 0.27
-set core_width [expr {ceil(sqrt($core_area) / $site_width / 4) * 4 * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height / 4) * 4 * $row_height}]
-set margin 1.08
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
+set utilization [expr {($cell_area + $macro_area + $tap_share * ($core_area - $macro_area)) / $core_area}]
 puts [format "cells %.0f um2, macros %.0f um2, taps %.1f%% of the free rows" $cell_area $macro_area [expr {100 * $tap_share}]]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_width \
+    $die_height [expr {100 * $utilization}]]
+if {$utilization > $max_utilization} {
+    error [format "cells, taps and macros fill %.1f%% of the core, over %.0f%%" [expr {100 * $utilization}] \
+        [expr {100 * $max_utilization}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \

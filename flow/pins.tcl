@@ -51,11 +51,12 @@ proc bits {name width} {
     return $names
 }
 
-# MACRO ROWS AND GAP
+# MACRO ROWS, GAP AND CLOCK CHANNEL
 set rows_top 0
 set rows_bottom $die_height
 set gap_left 0
 set gap_right $die_width
+set north_row {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -65,6 +66,7 @@ foreach inst [$block getInsts] {
         set rows_top [expr {max($rows_top, $top)}]
     } else {
         set rows_bottom [expr {min($rows_bottom, $bottom)}]
+        lappend north_row [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
     }
     if {[string match channel_store/* [$inst getName]]} {
         set gap_left [expr {max($gap_left, double([$box xMax]) / $dbu)}]
@@ -76,15 +78,25 @@ set band_middle [expr {($rows_top + $rows_bottom) / 2}]
 set gap_middle [expr {($gap_left + $gap_right) / 2}]
 puts [format "band %.2f to %.2f um, gap %.2f to %.2f um" $rows_top $rows_bottom $gap_left $gap_right]
 
+# The clocks enter through the channel of the north row's first weight store pair, the pair channel nearest the
+# middle of the clock sinks once the lanes, rsqrt and sequencer sit in their regions. The floorplan check measures
+# that middle on the placed design.
+set north_row [lsort -real -index 0 $north_row]
+set clock_channel [expr {([lindex $north_row 4 1] + [lindex $north_row 5 0]) / 2}]
+puts [format "clock channel at %.2f um" $clock_channel]
+
 # WEST: CHANNEL AND SIGMA2
 place_group [list ch_valid ch_ready ch_first ch_last {*}[bits ch_data 128] {*}[bits sigma2 16]] west M4 $band_middle 0.384
 
-# NORTH: CLOCKS, RESETS, STROBE AND AXI4-LITE
+# NORTH: CLOCKS
+place_group {core_clk axi_clk} north M5 $clock_channel 0.96
+
+# NORTH: RESETS, STROBE AND AXI4-LITE
 # They enter through the gap between the channel and weight stores, where the north edge meets the logic band.
 set axi_first {s_axi_awvalid s_axi_awready s_axi_wvalid s_axi_wready s_axi_bvalid s_axi_bready s_axi_bresp[0] s_axi_bresp[1]}
 set axi_last {s_axi_arvalid s_axi_arready s_axi_rvalid s_axi_rready s_axi_rresp[0] s_axi_rresp[1]}
 set north [list {*}[bits s_axi_awaddr 12] {*}[bits s_axi_wdata 32] {*}[bits s_axi_wstrb 4] {*}$axi_first \
-    core_rst_n sym_strobe core_clk axi_clk axi_rst_n {*}$axi_last {*}[bits s_axi_araddr 12] {*}[bits s_axi_rdata 32]]
+    core_rst_n sym_strobe axi_rst_n {*}$axi_last {*}[bits s_axi_araddr 12] {*}[bits s_axi_rdata 32]]
 place_group $north north M5 $gap_middle [expr {min(0.144, ($gap_right - $gap_left - 2) / [llength $north])}]
 
 # SOUTH: SCAN

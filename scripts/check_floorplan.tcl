@@ -137,13 +137,47 @@ if {$crowded > 5} {
 }
 
 # PIN SIDES
-# Combiner east; channel and sigma2 west, within the band; clocks, resets, strobe and AXI4-Lite north and test
-# south, both within the gap between the stores.
+# Combiner east; channel and sigma2 west, within the band; resets, strobe and AXI4-Lite north and test south, both
+# within the gap between the stores. The clocks enter on the north edge through the pair channel of the north row
+# nearest the middle (mean x) of the register and macro clock pins.
 set band_bottom [expr {[[[lindex [lsort -integer -index 0 $south] 0 1] getBBox] yMax]}]
 set band_top [expr {[[[lindex [lsort -integer -index 0 $north] 0 1] getBBox] yMin]}]
 set north_sorted [lsort -integer -index 0 $north]
 set gap_left [[[lindex $north_sorted 3 1] getBBox] xMax]
 set gap_right [[[lindex $north_sorted 4 1] getBBox] xMin]
+
+set sink_x 0.0
+set sink_count 0
+foreach inst [concat $cells $macros] {
+    set name [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "NONE"} continue
+    if {[[$inst getMaster] isBlock]} {
+        set clock_pin [$inst findITerm clk]
+    } elseif {[regexp {^(SDF|DFF|DLL|DHL)} $name]} {
+        set clock_pin [$inst findITerm CLK]
+    } else {
+        continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set sink_x [expr {$sink_x + $x}]
+    incr sink_count
+}
+set clock_channel {}
+if {$sink_count == 0 || [llength $north_sorted] != 12} {
+    miss "no placed clock sinks or no full north row to find the clock channel"
+} else {
+    set sink_x [expr {$sink_x / $sink_count}]
+    foreach pair {0 2 4 6 8 10} {
+        set left [[[lindex $north_sorted $pair 1] getBBox] xMax]
+        set right [[[lindex $north_sorted [expr {$pair + 1}] 1] getBBox] xMin]
+        set distance [expr {abs(($left + $right) / 2.0 - $sink_x)}]
+        if {$clock_channel eq "" || $distance < [lindex $clock_channel 2]} {
+            set clock_channel [list $left $right $distance]
+        }
+    }
+    puts [format "clock sinks' middle at x = %.2f um, clock channel %.2f to %.2f um" [um $sink_x] \
+        [um [lindex $clock_channel 0]] [um [lindex $clock_channel 1]]]
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -181,7 +215,11 @@ foreach bterm [$block getBTerms] {
     if {$side eq "west" && ($y < $band_bottom || $y > $band_top)} {
         miss "port $name is beside a macro row, not the band"
     }
-    if {$side in {north south} && ($x < $gap_left || $x > $gap_right)} {
+    if {$name in {core_clk axi_clk}} {
+        if {$clock_channel ne "" && ($x < [lindex $clock_channel 0] || $x > [lindex $clock_channel 1])} {
+            miss [format "port $name at x = %.2f um is outside the clock channel" [um $x]]
+        }
+    } elseif {$side in {north south} && ($x < $gap_left || $x > $gap_right)} {
         miss "port $name is outside the gap between the stores"
     }
 }
