@@ -76,8 +76,8 @@ Lanes and throughput
 --------------------
 
 LANES is 3 by default, and 3 to 5 are accepted. The first synthesis at four lanes
-gave 109,553 cells against the ceiling of 100,000, and three lanes come nearest the
-planned 50,000 instances (see Sizes and margins). With no stall a lane raises
+gave 109,553 cells against the ceiling of 100,000, and three lanes are the lowest
+count that meets the solve time, at about 85,000 instances (see Sizes and margins). With no stall a lane raises
 w_req 148 cycles after its start, and its write lands in cycle 149. The lanes are
 staggered by one tone period T = ceil(160 / LANES).
 
@@ -874,16 +874,42 @@ every cycle.
 Clock tree
 ~~~~~~~~~~
 
-Root buffers sit just inside the north edge. A trunk on M6 and M7 reaches the unit
-gates, and leaf trees hang below them. Clock nets that drive buffers or gates keep
-at least 90% of their routed length on M6 and M7. Insertion delay is at most 350 ps
-and skew at most 80 ps over both trees, since the combiner matches its own tree to
-ours. Clock transition is at most 70 ps at SS and FF, data transition 150 ps.
+Insertion delay is at most 350 ps and skew at most 80 ps over both trees, since the
+combiner matches its own tree to ours, and the port registers' skew is at most 58.8
+ps (5% of the period) at every corner. Clock transition is at most 70 ps at every
+tree pin at SS and FF and 60 ps at register and macro clock pins at TT, and data
+transition 150 ps. Insertion delay is the clock report's: the late arrival of the
+rising edge at a register or macro clock pin, with every derate of the constraints,
+at SS with the grade.
 
-The insertion budget at SS with the grade, to the farthest sink (about 380 µm from
-the clock ports), is below. A third trunk segment or a second leaf level does not
-fit, so the floorplan keeps every sink within two trunk segments. The read pipeline
-has no bank gate.
+We build the tree as follows.
+
+* One root buffer stands just inside the north edge below each clock port. The
+  ports sit in the channel of the north row's first weight pair, so the farthest
+  sink lies about 375 µm from them.
+* The core trunk is an H-tree over the band between the macro rows. Each level
+  halves the longer side of its rectangle, and the 16 taps stand at the centres of
+  the smallest rectangles, which reach the macros' clock ends. Every tap lies the
+  same wire length from the hub, so no tap needs a delay chain. The trunk's buffers
+  are SLVT BUFx16f, and BUFx24 at the taps.
+* Below each tap there is one gate, LVT and sized for its load, and leaf buffers
+  below the gate. Ungated registers and the SRAMs get a stand-in buffer at the tap
+  in place of a gate, so that they sit as deep as gated ones. No register or SRAM
+  clock pin is on a net that drives buffers or gates.
+* axi_clk has one tap at the centre of its loads. Its trunk has as many stages as
+  the core trunk's, along a path stretched until its tap's arrival meets the mean
+  of the core taps.
+* Every net that drives buffers or gates takes the trunk rule (double spacing on M6
+  and M7) and is held to M6 and M7 in global routing. Leaf nets route below.
+* After the tree the scan chains are cut again so that the flops of one clock net
+  follow each other (flow/scan_reorder.tcl).
+
+The budget at SS with the grade, to the farthest sink, is below. The trunk figure
+rests on 0.6 ps/µm measured on routed trunk wire (runs/05) over about 320 µm. The
+trial column is the geometric trunk on the new RTL's placement, with placement
+estimates (runs/07): its earliest sink, one gate and one leaf below the nearest
+tap, sees the clock at 318.6 ps, and the latest, an SRAM write-data register on an
+ungated tap, at 464.2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -892,22 +918,25 @@ has no bank gate.
      - Budget (ps)
    * - port to root
      - 30
-   * - trunk, two driven segments
-     - 150
-   * - unit gate
-     - 30
-   * - bank gate
-     - 35
+   * - trunk to the farthest tap, about 320 µm
+     - 195
+   * - gate
+     - 50
    * - leaf
-     - 60
+     - 50
    * - total
-     - 305 (cap 350)
+     - 325 (cap 350)
+
+The trial misses the budget by about 140 ps at its latest sink, so the tree is not
+yet built to this plan: flow/cts_tree.tcl holds the trial, and flow/cts.tcl, the
+stock-based tree of runs/03 with the scan reorder, stays the flow's tree. With the
+trunk and every gate's clock pin toggling in idle, the trial's idle ratio is 11.0%
+at TT and 18.5% at SS (runs/07), over the 15% target at SS. If a tree built to the
+plan stays over it, the largest units take a gate at their tap in place of their
+bank gates, which still leaves one gate in series.
 
 Vt plan: LVT for flops and clock cells, SLVT for at most 28% of cells, RVT where
-slack allows, which also keeps leakage down for the idle target. The first routed
-tree misses the insertion, skew and transition targets (576.8 ps, 115.6 ps and
-165.4 ps at SS, runs/03), and its clock nets hold 39.9% of their length on M6 and
-M7.
+slack allows, which also keeps leakage down for the idle target.
 
 Sizes and margins
 -----------------
@@ -915,9 +944,10 @@ Sizes and margins
 Cells by unit
 ~~~~~~~~~~~~~
 
-The first synthesis at three lanes (``make synth``, report synth_stat.txt) maps
-85,157 cells including the 24 macros, within the ceiling of 100,000. The first
-synthesis at four lanes gave 109,553.
+The planned size is about 85,000 instances at three lanes, the lowest lane count
+that meets the solve time, within the ceiling of 100,000. Synthesis of the present
+RTL (``make synth``, report synth_stat.txt, runs/07) maps 84,721 cells including the
+24 macros. The frozen RTL gave 85,157, and the first synthesis at four lanes 109,553.
 
 .. list-table::
    :header-rows: 1
@@ -926,29 +956,29 @@ synthesis at four lanes gave 109,553.
      - Cells
      - Cell area (µm²)
    * - mmse_lane, each of 3
-     - 20,444 to 20,584
-     - 2,480 to 2,494
+     - 20,297 to 20,476
+     - 2,456 to 2,477
    * - mmse_rsqrt
-     - 5,638
-     - 661
+     - 5,558
+     - 656
    * - mmse_weight_store (without macros)
-     - 8,231
-     - 725
+     - 8,332
+     - 744
    * - mmse_channel_store (without macros)
-     - 6,583
-     - 562
+     - 6,656
+     - 549
    * - mmse_sequencer
-     - 2,270
-     - 290
+     - 2,244
+     - 288
    * - mmse_axi_regs
-     - 889
-     - 115
-   * - mmse_solver (reset flops, unit gates)
-     - 28
-     - 4
+     - 710
+     - 98
+   * - mmse_solver (reset flops, activity terms)
+     - 20
+     - 2
    * - standard cells in total
-     - 85,133
-     - 9,815
+     - 84,697
+     - 9,742
    * - macros
      - 24
      - 33,708
@@ -960,7 +990,9 @@ The floorplan counts each flop at the size of its scan twin, since the scan stag
 swaps them before placement, which gives 11,262 µm² of cells. Taps stand 25 µm apart
 in every row and take 0.4% of the free rows. The core area is then (11,262 + 33,708
 x 0.996) / (0.52 − 0.004) = 86,890 µm², or 294.8 µm on a side, rounded up to the
-site and row grid. The macros take 39% of the core.
+site and row grid. The macros take 39% of the core. That outline, a 297 x 297 µm
+die, was fixed at RTL freeze, and flow/floorplan.tcl now takes it as given. The
+present RTL fills 51.9% of it with cells, taps and macros (runs/07).
 
 Stage budget
 ~~~~~~~~~~~~
