@@ -40,14 +40,16 @@ lies between the trunk and any register (review rows C1 and C4). The read pipeli
 and the weight write register keep a registered copy of their term for each bank,
 and each lane holds its operand-A select in three copies to split the fan-out of the
 path that missed setup in runs/04. The new RTL synthesizes to 84,721 cells with 229
-clock gates. Lockstep simulation against the frozen RTL shows equal outputs in every
-cycle of the twelve testbench runs.
+clock gates. A lockstep simulation of the frozen RTL beside the new one, both from a
+zero start state, showed equal outputs in every cycle of the twelve testbench runs.
 
 ## Targets and results
 
-Figures name the run that made them; runs/ holds the records and the run table, with
-the commit of each run. Figures through an SRAM rest on its typical-only view and are
-estimates.
+Figures name the run that made them; runs/ holds the records and the run table.
+runs/03 was made at commit 1eb4525, the ECO of runs/04 with the scripts of 146130c on
+that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's views,
+and runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3.
+Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
