@@ -18,8 +18,9 @@ MAC paths, so the placement stage still leaves many paths within 5% of the perio
 Two trees were built on that placed database, each with the repair of its script,
 and judged by ``make clock-report``'s script at SS and FF with placement estimates:
 the geometric trunk under development (taps on a 16-point grid at 323 µm of trunk
-from the root, one gate, leaf buffers), and flow/cts.tcl, the stock-based tree of
-runs/03.
+from the root, one gate, leaf buffers), which is flow/cts_tree.tcl of commit ed562a3
+without its scan reorder lines, and flow/cts.tcl, the stock-based tree of runs/03,
+also without the reorder.
 
 .. image:: 07_clock_nets.png
    :width: 400
