@@ -77,10 +77,20 @@ against 15%. With one gate level the trunk and every gate's clock pin toggle in 
 (2.65 mW of clock power at SS), and the combinational cells draw 1.83 mW idle at SS
 against 0.27 mW at TT.
 
-Neither tree meets its targets, so neither was taken to global or detailed routing.
-Not run: the trunk-layer share (it needs routed or globally routed nets), the clock
-report at TT, and sign-off. The SRAM clock figures rest on its typical-only view and
-are estimates.
+Neither tree meets its targets, so neither was detail-routed. Both were taken to
+global route once (``ROUTE_GLOBAL_ONLY=1``, flow/route.tcl) to see whether the fenced
+placement routes. With the stock-based tree the global route has no overflow (M3 at
+41.5% of its resources, M7 at 5.5%), and repair leaves setup at -36.7 ps (TNS -330
+ps, stage report), the worst endpoint again a lane's cmac.operand_sum_a, so the
+three select copies have not cured that path. With the geometric trunk, whose nets
+that drive buffers or gates are held to M6 and M7 under double spacing, the router
+still had overflow after 39 extra iterations and was stopped. The fences therefore
+route, and the trunk's layer rule, not the placement, causes the overflow.
+
+Not run: the trunk-layer share (a first script to read it at global route counted
+total length only, not length by layer, and was taken out), the clock report at TT,
+and sign-off. The SRAM clock figures rest on its typical-only view and are
+estimates.
 
 Scan order after the tree
 -------------------------
