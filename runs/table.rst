@@ -80,13 +80,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - -
      - -
    * - :doc:`07_one_gate_level`
-     - clock tree trials (new RTL)
+     - global route (new RTL, flow/cts.tcl)
      - 3
      - 84,721 (synthesis)
-     - +5.9 (repair's view)
+     - -36.7
+     - -330
      - -
-     - -
-     - -
+     - 0
      - -
      - -
    * - :doc:`08_eco_by_corner`
