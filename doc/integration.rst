@@ -322,7 +322,7 @@ fF loads, the port budgets, the on-chip variation with the grade, and the transi
 limits. Each port budget names as its reference pin the register clock pin nearest
 the mean clock arrival at that corner, and the grade's aging stands only at SS, so
 each corner has a file of its own. The files need no other file, whereas
-constraints/ sources the grade and /opt/signoff/sdc.tcl. That helper leaves the SRAMs
+constraints/ sources the grade and /opt/signoff/sdc.tcl. That script leaves the SRAMs
 out of the mean clock arrival only in OpenROAD, so constraints/ read in sta can pick
 other reference registers. With the timing models' constraints at SS, sta's worst
 setup slack came out 0.4 ps above OpenROAD's. The resolved files gave the same timing
