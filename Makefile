@@ -98,6 +98,8 @@ include scripts/reports.mk
 # command does not measure and their failing inputs, then the hand-off views with their read-back and its failing
 # inputs. All run to the end, and make fails if any fails.
 SIGNOFF_OUT := build/signoff/mmse_solver
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-only
 signoff: backend
 	$(MAKE) --no-print-directory signoff-only
@@ -105,7 +107,7 @@ signoff: backend
 signoff-only:
 	mkdir -p $(LOGS)
 	status=0; \
-	signoff run signoff/mmse_solver.toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log \
+	signoff run signoff/mmse_solver.toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log \
 		|| status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-faults || status=1; \

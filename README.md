@@ -152,7 +152,8 @@ SDC resolved by mode and corner) into build/views and reads each back (`make
 views-check`, with its failing inputs in `make views-faults`). doc/integration.rst
 says what each view holds and how to read it. `make reports` writes the aged timing,
 the transitions at every corner and mode, the trunk-layer share and the idle power
-ratio of the final layout into build/reports. The whole takes about three and a half
+ratio of the final layout into build/reports. `make signoff SIGNOFF_FLAGS=--record`
+also writes the sign-off figures to runs/signoff.csv. The whole takes about three and a half
 hours on 8 threads. Each stage saves a database, and `make cts`, `make route`, `make
 eco`, `make final` and `make gds` restart from the stage before. `make eco
 ECO_REPAIR_ONLY=1` stops the ECO before its routing, and `make hold-buffers` counts
