@@ -287,7 +287,7 @@ foreach {pin name} $sram_pins {
 
 # TRUNK RULE
 # The width table of M6 and M7 allows 32 nm and then 160 nm only, so the trunk's rule doubles the spacing alone.
-create_ndr -name clock_trunk -spacing {M2:0.036 M3:0.036 M4:0.048 M5:0.048 M6:0.064 M7:0.064}
+create_ndr -name clock_trunk -width *1 -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set trunk_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue

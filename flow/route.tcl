@@ -10,13 +10,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
 
 # LAYERS
 # Signals stay on M2 to M7. Clock nets that drive buffers or gates are held to M6 and M7, leaf nets route as signals.
+# M6 and M7 keep their whole capacity, since the tree's nets under double spacing and the wide east pins are nearly
+# all that they carry (10% and 5% used at global route).
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
 
 # GLOBAL ROUTE
-# The command is quoted, not braced, so that the report path is substituted before tee runs it.
+# The command is quoted, not braced, so that the report path is substituted before tee runs it. Where clock nets
+# held to M6 and M7 overflow beside their pins, the router drops their spacing rule a few nets at a time and runs its
+# extra iterations again. With 50 iterations before each drop the stage had not ended after 40 minutes, with 3 it
+# took one minute and left no overflow.
 tee -variable route_messages "
-    global_route -congestion_iterations 50 -congestion_report_file $build/reports/10_congestion.rpt \
+    global_route -congestion_iterations 3 -congestion_report_file $build/reports/10_congestion.rpt \
         -allow_congestion -verbose
 "
 set overflow 0
@@ -25,6 +31,7 @@ if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route
 } else {
     error "no overflow figure in the global router's report"
 }
+puts "[regexp -all {GRT-0273} $route_messages] clock nets lost the spacing rule to congestion"
 
 # REPAIR AT GLOBAL ROUTE
 estimate_parasitics -global_routing
