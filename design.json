@@ -42,7 +42,9 @@
       "tb/ICGx1_ASAP7_75t_R.sv",
       "tb/mmse_solver_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

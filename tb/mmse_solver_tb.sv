@@ -61,80 +61,8 @@ module mmse_solver_tb;
   localparam int EXTREME_FRAMES = 5;
   int extreme_frame [EXTREME_FRAMES] = '{4, 5, 6, 7, 8};
 
-  // PORTS
-  logic core_clk;
-  logic axi_clk;
-  logic core_rst_n;
-  logic axi_rst_n;
-  logic ch_valid;
-  logic ch_ready;
-  logic ch_first;
-  logic ch_last;
-  logic [127:0] ch_data;
-  logic [15:0] sigma2;
-  logic comb_rd;
-  logic [7:0] comb_addr;
-  logic [1023:0] comb_data;
-  logic comb_valid;
-  logic sym_strobe;
-  logic [11:0] s_axi_awaddr;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [11:0] s_axi_araddr;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-
-  mmse_solver dut (
-    .core_clk(core_clk),
-    .axi_clk(axi_clk),
-    .core_rst_n(core_rst_n),
-    .axi_rst_n(axi_rst_n),
-    .ch_valid(ch_valid),
-    .ch_ready(ch_ready),
-    .ch_first(ch_first),
-    .ch_last(ch_last),
-    .ch_data(ch_data),
-    .sigma2(sigma2),
-    .comb_rd(comb_rd),
-    .comb_addr(comb_addr),
-    .comb_data(comb_data),
-    .comb_valid(comb_valid),
-    .sym_strobe(sym_strobe),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // DESIGN UNDER TEST
+  `include "mmse_solver_ports.svh"
 
   // RESULT
   int failures;
@@ -168,13 +96,7 @@ module mmse_solver_tb;
     axi_sample_ns = 1.8 * period_ns;
     cycle = 0;
     axi_cycle = 0;
-    core_clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(period_ns / 2.0);
-      core_clk = ~core_clk;
-      if (core_clk) axi_clk = ~axi_clk;
-    end
+    drive_clocks(period_ns, 0);
   end
 
   always @(posedge core_clk) cycle <= cycle + 1;
@@ -471,6 +393,11 @@ module mmse_solver_tb;
     on_time = taken == target;
     if (!on_time)
       fail($sformatf("beat %0d of frame %0d offered in cycle %0d waited %0d cycles", beat, frame, target, taken - target));
+  endtask
+
+  // Returns once the channel process has sent the given number of beats of the frame.
+  task automatic wait_beats_sent(input int frame, input int beats);
+    while (!(sent_beats[sent_total - 1] >= beats && sent_frame[sent_total - 1] == frame)) core_step();
   endtask
 
   // COMBINER DRIVER
@@ -803,12 +730,54 @@ module mmse_solver_tb;
   longint write_taken_cycle;     // axi cycle of the last write handshake
   longint read_taken_cycle;
 
+  localparam int AR_CHANNEL = 0;
+  localparam int B_CHANNEL = 1;
+  localparam int R_CHANNEL = 2;
+
+  // One channel's handshake, with the response ready held low for the given number of axi cycles. An AXI reset or
+  // a time-out drops the transfer, and done stays low.
+  task automatic await_handshake(input int channel, input logic [11:0] address, input int response_delay,
+                                 output bit done);
+    int waited;
+    bit handshake;
+    done = 0;
+    waited = 0;
+    forever begin
+      if (channel == B_CHANNEL) s_axi_bready = waited >= response_delay;
+      if (channel == R_CHANNEL) s_axi_rready = waited >= response_delay;
+      axi_sample();
+      if (!axi_rst_n) break;
+      case (channel)
+        AR_CHANNEL: handshake = s_axi_arready;
+        B_CHANNEL: handshake = s_axi_bvalid && s_axi_bready;
+        default: handshake = s_axi_rvalid && s_axi_rready;
+      endcase
+      if (handshake) begin
+        done = 1;
+        return;
+      end
+      axi_step();
+      waited++;
+      if (waited > AXI_TIMEOUT) begin
+        case (channel)
+          AR_CHANNEL: fail($sformatf("read of %03h not taken in %0d axi cycles", address, AXI_TIMEOUT));
+          B_CHANNEL: fail($sformatf("no write response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
+          default: fail($sformatf("no read response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
+        endcase
+        break;
+      end
+    end
+    if (channel == B_CHANNEL) axi_write_idle();
+    else axi_read_idle();
+  endtask
+
   task automatic perform_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                                input int order, input int response_delay,
                                output logic [1:0] response, output bit completed);
     bit address_done;
     bit data_done;
     int waited;
+    bit done;
     address_done = 0;
     data_done = 0;
     completed = 0;
@@ -863,23 +832,8 @@ module mmse_solver_tb;
         return;
       end
     end
-    waited = 0;
-    forever begin
-      s_axi_bready = waited >= response_delay;
-      axi_sample();
-      if (!axi_rst_n) begin
-        axi_write_idle();
-        return;
-      end
-      if (s_axi_bvalid && s_axi_bready) break;
-      axi_step();
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no write response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
-        axi_write_idle();
-        return;
-      end
-    end
+    await_handshake(B_CHANNEL, address, response_delay, done);
+    if (!done) return;
     response = s_axi_bresp;
     completed = 1;
     axi_step();
@@ -895,51 +849,22 @@ module mmse_solver_tb;
   task automatic perform_read(input logic [11:0] address, input int response_delay,
                               output logic [31:0] data, output logic [1:0] response, output bit completed,
                               output longint taken, output longint answered);
-    int waited;
+    bit done;
     completed = 0;
     data = 32'hxxxxxxxx;
     response = 2'bxx;
     axi_step();
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
-    waited = 0;
-    forever begin
-      axi_sample();
-      if (!axi_rst_n) begin
-        axi_read_idle();
-        return;
-      end
-      if (s_axi_arready) break;
-      axi_step();
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("read of %03h not taken in %0d axi cycles", address, AXI_TIMEOUT));
-        axi_read_idle();
-        return;
-      end
-    end
+    await_handshake(AR_CHANNEL, address, 0, done);
+    if (!done) return;
     taken = cycle;
     read_taken_cycle = axi_cycle;
     axi_step();
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 12'($urandom);
-    waited = 0;
-    forever begin
-      s_axi_rready = waited >= response_delay;
-      axi_sample();
-      if (!axi_rst_n) begin
-        axi_read_idle();
-        return;
-      end
-      if (s_axi_rvalid && s_axi_rready) break;
-      axi_step();
-      waited++;
-      if (waited > AXI_TIMEOUT) begin
-        fail($sformatf("no read response for %03h in %0d axi cycles", address, AXI_TIMEOUT));
-        axi_read_idle();
-        return;
-      end
-    end
+    await_handshake(R_CHANNEL, address, response_delay, done);
+    if (!done) return;
     data = s_axi_rdata;
     response = s_axi_rresp;
     answered = cycle;
@@ -1291,24 +1216,7 @@ module mmse_solver_tb;
 
   // START AND END
   task automatic start_run();
-    core_rst_n = 1'b0;
-    axi_rst_n = 1'b0;
-    ch_valid = 1'b0;
-    ch_first = 1'b0;
-    ch_last = 1'b0;
-    ch_data = '0;
-    sigma2 = '0;
-    s_axi_awaddr = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
+    hold_inputs_idle(1'b0, 1'b0, 1'b0);
     failures = 0;
     channel_gap_percent = 0;
     channel_sweep = 0;
@@ -1360,6 +1268,26 @@ module mmse_solver_tb;
 
   // TESTS
 
+  // Four typical frames in turn from the given one, each checked against tests/cases
+  task automatic take_typical_frames(input int first, output int frame_a, output int frame_b, output int frame_c,
+                                     output int frame_d);
+    frame_a = typical_frame[first % TYPICAL_FRAMES];
+    frame_b = typical_frame[(first + 1) % TYPICAL_FRAMES];
+    frame_c = typical_frame[(first + 2) % TYPICAL_FRAMES];
+    frame_d = typical_frame[(first + 3) % TYPICAL_FRAMES];
+    need_frame(frame_a);
+    need_frame(frame_b);
+    need_frame(frame_c);
+    need_frame(frame_d);
+    read_config();
+  endtask
+
+  // A frame that must reach the combiner after those already listed
+  task automatic expect_swap(input int frame);
+    need_frame(frame);
+    swap_order.push_back(frame);
+  endtask
+
   // Port-visible bounds of one solve's last weight write (the cycle in which
   // it lands, SOLVE_CYCLES after the last beat): a strobe in that cycle or
   // later swaps the half in and one before it does not, and each poll of
@@ -1391,10 +1319,7 @@ module mmse_solver_tb;
     longint worst;
     longint value;
     read_config();
-    for (int i = 0; i < FRAMES; i++) begin
-      need_frame(typical_frame[i]);
-      swap_order.push_back(typical_frame[i]);
-    end
+    for (int i = 0; i < FRAMES; i++) expect_swap(typical_frame[i]);
     reading = 1;
     strobe_every(256, cycle + 100);
     polling = 1;
@@ -1605,6 +1530,19 @@ module mmse_solver_tb;
     core_step();
   endtask
 
+  // The first frame after an idle reset is solved and reaches the combiner. Every unit must be idle before it.
+  task automatic solve_after_idle_reset(input int frame, input string where, input int gap_percent,
+                                        input longint strobe_start);
+    swap_order.push_back(frame);
+    expect_idle_units(where);
+    reading = 1;
+    read_gap_percent = gap_percent;
+    strobe_every(256, cycle + strobe_start);
+    send_frame(frame);
+    wait_combiner(1, 2 * SOLVE_LIMIT);
+    expect_counters(1, 0, 0, 1);
+  endtask
+
   // CORE RESET
   task automatic test_reset_core();
     int frame_a;
@@ -1612,15 +1550,7 @@ module mmse_solver_tb;
     int frame_c;
     int frame_d;
     logic [31:0] data;
-    frame_a = typical_frame[0];
-    frame_b = typical_frame[1];
-    frame_c = typical_frame[2];
-    frame_d = typical_frame[3];
-    need_frame(frame_a);
-    need_frame(frame_b);
-    need_frame(frame_c);
-    need_frame(frame_d);
-    read_config();
+    take_typical_frames(0, frame_a, frame_b, frame_c, frame_d);
     channel_garbage = 1;
 
     // every status register off its reset value, then a core reset with every unit idle
@@ -1638,22 +1568,16 @@ module mmse_solver_tb;
         expect_register(STROBE_WAIT_ADDRESS, '1, 32'h0800, "STROBE_WAIT after a core reset");
       end
     join
-    swap_order.push_back(frame_a);
-    expect_idle_units("after the idle core reset");
 
     // A solved after the idle reset
-    reading = 1;
-    strobe_every(256, cycle + 20);
-    send_frame(frame_a);
-    wait_combiner(1, 2 * SOLVE_LIMIT);
-    expect_counters(1, 0, 0, 1);
+    solve_after_idle_reset(frame_a, "after the idle core reset", 0, 20);
 
     // reset at beat 602 of B with an AXI write in flight; C follows at once
     swap_order.push_back(frame_c);
     fork
       send_frame(frame_b);
       begin
-        while (!(sent_beats[sent_total - 1] >= 602 && sent_frame[sent_total - 1] == frame_b)) core_step();
+        wait_beats_sent(frame_b, 602);
         channel_stop = 1;
         fork
           write_register(SCRATCH_ADDRESS, 32'hC0DE0002);
@@ -1767,16 +1691,9 @@ module mmse_solver_tb;
         expect_register(STROBE_WAIT_ADDRESS, '1, STROBE_WAIT_RESET, "STROBE_WAIT after idle resets of both domains");
       end
     join
-    swap_order.push_back(frame_b);
-    expect_idle_units("after the idle resets of both domains");
 
     // B solved after the idle resets
-    reading = 1;
-    read_gap_percent = 10;
-    strobe_every(256, cycle + 77);
-    send_frame(frame_b);
-    wait_combiner(1, 2 * SOLVE_LIMIT);
-    expect_counters(1, 0, 0, 1);
+    solve_after_idle_reset(frame_b, "after the idle resets of both domains", 10, 77);
 
     // both at their minimum length at beat 700 of B; B's other beats are dropped
     swap_order.push_back(frame_c);
@@ -1784,7 +1701,7 @@ module mmse_solver_tb;
     fork
       send_frame(frame_b);
       begin
-        while (!(sent_beats[sent_total - 1] >= 700 && sent_frame[sent_total - 1] == frame_b)) core_step();
+        wait_beats_sent(frame_b, 700);
         fork
           write_may_drop(STROBE_WAIT_ADDRESS, 32'h00000500);
         join_none
@@ -1864,29 +1781,42 @@ module mmse_solver_tb;
     expect_core_reset_values();
   endtask
 
+  // FRAME ERRORS
+  // Each run takes the typical frames in turn from the given one: an errored frame, a good one, a second errored one
+  // and a second good one. Only the good frames reach the combiner, which reads with the given gap.
+  task automatic start_frame_errors(input int first, input int gap_percent, output int bad_a, output int good_a,
+                                    output int bad_b, output int good_b);
+    take_typical_frames(first, bad_a, good_a, bad_b, good_b);
+    channel_garbage = 1;
+    swap_order.push_back(good_a);
+    swap_order.push_back(good_b);
+    reading = 1;
+    read_gap_percent = gap_percent;
+    strobe_every(256, cycle + 10);
+  endtask
+
+  task automatic expect_good_frames(input int frame_errors, input int swaps);
+    wait_combiner(1, 3 * SOLVE_LIMIT);
+    core_steps(200);
+    check_combiner_done();
+    expect_counters(2, frame_errors, 0, swaps);
+  endtask
+
+  task automatic expect_stalls();
+    logic [31:0] data;
+    read_register(STALLS_ADDRESS, data);
+    note($sformatf("STALLS %0d", data));
+    if (data == 0) fail("STALLS is 0 after lanes started off the grid");
+  endtask
+
   // FRAME ERRORS: SHORT FRAMES
   task automatic test_frame_short();
     int bad_a;
     int bad_b;
     int good_a;
     int good_b;
-    logic [31:0] data;
-    bad_a = typical_frame[0];
-    good_a = typical_frame[1];
-    bad_b = typical_frame[2];
-    good_b = typical_frame[3];
-    need_frame(bad_a);
-    need_frame(good_a);
-    need_frame(bad_b);
-    need_frame(good_b);
-    read_config();
-    channel_garbage = 1;
-    swap_order.push_back(good_a);
-    swap_order.push_back(good_b);
-    reading = 1;
-    read_gap_percent = 25;
+    start_frame_errors(0, 25, bad_a, good_a, bad_b, good_b);
     read_random_order = 1;
-    strobe_every(256, cycle + 10);
 
     // ch_last at the end of tone 150, a few stray beats, then a good frame
     send_frame_beats(bad_a, 604, 0, 603);
@@ -1900,7 +1830,7 @@ module mmse_solver_tb;
     fork
       send_frame(good_a);
       begin
-        while (!(sent_beats[sent_total - 1] >= 160 && sent_frame[sent_total - 1] == good_a)) core_step();
+        wait_beats_sent(good_a, 160);
         channel_gap_percent = 0;
       end
     join
@@ -1915,13 +1845,8 @@ module mmse_solver_tb;
     send_frame_beats(bad_a, 610, 0, 609);
     send_frame_beats(bad_b, 614, 0, 613);
     send_frame(good_b);
-    wait_combiner(1, 3 * SOLVE_LIMIT);
-    core_steps(200);
-    check_combiner_done();
-    expect_counters(2, 5, 0, -1);
-    read_register(STALLS_ADDRESS, data);
-    note($sformatf("STALLS %0d", data));
-    if (data == 0) fail("STALLS is 0 after lanes started off the grid");
+    expect_good_frames(5, -1);
+    expect_stalls();
   endtask
 
   // FRAME ERRORS: LONG FRAME AND A FIRST BEAT INSIDE A FRAME
@@ -1930,22 +1855,7 @@ module mmse_solver_tb;
     int bad_b;
     int good_a;
     int good_b;
-    logic [31:0] data;
-    bad_a = typical_frame[3];
-    good_a = typical_frame[0];
-    bad_b = typical_frame[1];
-    good_b = typical_frame[2];
-    need_frame(bad_a);
-    need_frame(good_a);
-    need_frame(bad_b);
-    need_frame(good_b);
-    read_config();
-    channel_garbage = 1;
-    swap_order.push_back(good_a);
-    swap_order.push_back(good_b);
-    reading = 1;
-    read_gap_percent = 5;
-    strobe_every(256, cycle + 10);
+    start_frame_errors(3, 5, bad_a, good_a, bad_b, good_b);
 
     // 1,420 beats, ch_last on the last: closed at beat 1,407, the rest dropped
     send_frame_beats(bad_a, BEATS + 12, 0, BEATS + 11);
@@ -1966,9 +1876,7 @@ module mmse_solver_tb;
     channel_sweep = 46;
     send_frame(good_a);
     channel_sweep = 0;
-    read_register(STALLS_ADDRESS, data);
-    note($sformatf("STALLS %0d", data));
-    if (data == 0) fail("STALLS is 0 after lanes started off the grid");
+    expect_stalls();
 
     // ch_first at beat 700 of a frame starts the next good frame
     send_frame_beats(bad_b, 700, 0, -1);
@@ -1976,10 +1884,7 @@ module mmse_solver_tb;
     core_steps(4);
     expect_register(FRAME_ERRORS_ADDRESS, '1, 5, "FRAME_ERRORS after ch_first inside a frame");
     expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(good_b), "SIGMA2 of the frame begun inside another");
-    wait_combiner(1, 3 * SOLVE_LIMIT);
-    core_steps(200);
-    check_combiner_done();
-    expect_counters(2, 5, 0, -1);
+    expect_good_frames(5, -1);
   endtask
 
   // FRAME ERRORS WITH THE SKID RING FILLED
@@ -2042,20 +1947,7 @@ module mmse_solver_tb;
     int tone;
     int slot;
     string error_beat;
-    bad_a = typical_frame[0];
-    good_a = typical_frame[1];
-    bad_b = typical_frame[2];
-    good_b = typical_frame[3];
-    need_frame(bad_a);
-    need_frame(good_a);
-    need_frame(bad_b);
-    need_frame(good_b);
-    read_config();
-    channel_garbage = 1;
-    swap_order.push_back(good_a);
-    swap_order.push_back(good_b);
-    reading = 1;
-    strobe_every(256, cycle + 10);
+    start_frame_errors(0, 0, bad_a, good_a, bad_b, good_b);
 
     // errored frame dispatched, lane read of its own tone 4
     tone = tone_period - 18;             // three rising tones still end before the read
@@ -2100,10 +1992,7 @@ module mmse_solver_tb;
     stream_beats(good_b, 1, BEATS, taken, longest);
     core_steps(4);
     expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(good_b), "SIGMA2 of the frame begun by the error beat");
-    wait_combiner(1, 3 * SOLVE_LIMIT);
-    core_steps(200);
-    check_combiner_done();
-    expect_counters(2, 2 * SKID_DEPTH, 0, 2);
+    expect_good_frames(2 * SKID_DEPTH, 2);
   endtask
 
   // STROBES WITHHELD
@@ -2123,14 +2012,7 @@ module mmse_solver_tb;
     longint last_write;
     longint first_write;
     int short_wait;
-    frame_error = typical_frame[3];
-    frame_a = typical_frame[0];
-    frame_b = typical_frame[1];
-    frame_c = typical_frame[2];
-    need_frame(frame_a);
-    need_frame(frame_b);
-    need_frame(frame_c);
-    read_config();
+    take_typical_frames(0, frame_a, frame_b, frame_c, frame_error);
     swap_order.push_back(frame_b);
     swap_order.push_back(frame_c);
     reading = 1;
@@ -2221,10 +2103,7 @@ module mmse_solver_tb;
   task automatic test_strobe_locked();
     localparam int FRAMES = 3;
     read_config();
-    for (int i = 0; i < FRAMES; i++) begin
-      need_frame(typical_frame[(i + 1) % TYPICAL_FRAMES]);
-      swap_order.push_back(typical_frame[(i + 1) % TYPICAL_FRAMES]);
-    end
+    for (int i = 0; i < FRAMES; i++) expect_swap(typical_frame[(i + 1) % TYPICAL_FRAMES]);
     write_register(STROBE_WAIT_ADDRESS, 32'h0000FFFF);
     reading = 1;
     polling = 1;
@@ -2249,10 +2128,7 @@ module mmse_solver_tb;
   // SIGMA2 = 0 AND EXTREME CHANNELS
   task automatic test_extremes();
     read_config();
-    for (int i = 0; i < EXTREME_FRAMES; i++) begin
-      need_frame(extreme_frame[i]);
-      swap_order.push_back(extreme_frame[i]);
-    end
+    for (int i = 0; i < EXTREME_FRAMES; i++) expect_swap(extreme_frame[i]);
     reading = 1;
     strobe_every(256, cycle + 100);
     for (int i = 0; i < EXTREME_FRAMES; i++) send_frame(extreme_frame[i]);

@@ -7,80 +7,8 @@ module scan_shift_tb;
   localparam int MAX_CYCLES = 4096;
   localparam real PERIOD_NS = 10.0;      // 100 MHz shift on both clock ports
 
-  // PORTS
-  logic core_clk;
-  logic axi_clk;
-  logic core_rst_n;
-  logic axi_rst_n;
-  logic ch_valid;
-  logic ch_ready;
-  logic ch_first;
-  logic ch_last;
-  logic [127:0] ch_data;
-  logic [15:0] sigma2;
-  logic comb_rd;
-  logic [7:0] comb_addr;
-  logic [1023:0] comb_data;
-  logic comb_valid;
-  logic sym_strobe;
-  logic [11:0] s_axi_awaddr;
-  logic s_axi_awvalid;
-  logic s_axi_awready;
-  logic [31:0] s_axi_wdata;
-  logic [3:0] s_axi_wstrb;
-  logic s_axi_wvalid;
-  logic s_axi_wready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_bvalid;
-  logic s_axi_bready;
-  logic [11:0] s_axi_araddr;
-  logic s_axi_arvalid;
-  logic s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic s_axi_rvalid;
-  logic s_axi_rready;
-  logic scan_en;
-  logic [15:0] scan_in;
-  logic [15:0] scan_out;
-
-  mmse_solver dut (
-    .core_clk(core_clk),
-    .axi_clk(axi_clk),
-    .core_rst_n(core_rst_n),
-    .axi_rst_n(axi_rst_n),
-    .ch_valid(ch_valid),
-    .ch_ready(ch_ready),
-    .ch_first(ch_first),
-    .ch_last(ch_last),
-    .ch_data(ch_data),
-    .sigma2(sigma2),
-    .comb_rd(comb_rd),
-    .comb_addr(comb_addr),
-    .comb_data(comb_data),
-    .comb_valid(comb_valid),
-    .sym_strobe(sym_strobe),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
-    .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
-    .s_axi_wready(s_axi_wready),
-    .s_axi_bresp(s_axi_bresp),
-    .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
-    .s_axi_arready(s_axi_arready),
-    .s_axi_rdata(s_axi_rdata),
-    .s_axi_rresp(s_axi_rresp),
-    .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  // DESIGN UNDER TEST
+  `include "mmse_solver_ports.svh"
 
   // CHAIN LENGTHS
   // Each chain's length comes from the flow's chain report as +length_N. Every SDFH stores its scan input inverted,
@@ -108,15 +36,7 @@ module scan_shift_tb;
   end
 
   // CLOCKS
-  initial begin
-    core_clk = 1'b0;
-    axi_clk = 1'b0;
-    forever begin
-      #(PERIOD_NS / 2.0);
-      core_clk = ~core_clk;
-      axi_clk = ~axi_clk;
-    end
-  end
+  initial drive_clocks(PERIOD_NS, 1);
 
   // SHIFT
   // Inputs change at the falling edge and scan_out is sampled just before the rising edge.
@@ -127,27 +47,10 @@ module scan_shift_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    core_rst_n = 1'b1;
-    axi_rst_n = 1'b1;
-    ch_valid = 1'b0;
-    ch_first = 1'b0;
-    ch_last = 1'b0;
-    ch_data = '0;
-    sigma2 = '0;
+    hold_inputs_idle(1'b1, 1'b0, 1'b1);
     comb_rd = 1'b0;
     comb_addr = '0;
     sym_strobe = 1'b0;
-    s_axi_awaddr = '0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 1'b0;
-    s_axi_bready = 1'b0;
-    s_axi_araddr = '0;
-    s_axi_arvalid = 1'b0;
-    s_axi_rready = 1'b0;
-    scan_en = 1'b1;
-    scan_in = '0;
     #1;
 
     for (int t = 0; t < cycles; t++) begin

@@ -120,7 +120,7 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 | doc/ | specification, interface, integration notes, design review |
 | rtl/ | SystemVerilog of the block, one module per file |
 | model/ | bit-accurate model, schedule and its checker, accuracy, vector generator |
-| tb/ | top-level testbench and the simulation models of the SRAM and clock gate |
+| tb/ | top-level testbench, the ports and instance that every bench includes, and the simulation models of the SRAM and clock gate |
 | tests/ | unit tests of the lane and rsqrt unit, test vectors and the checks' bad inputs in tests/cases/ |
 | constraints/, grade/ | SDC by mode, the long-life grade |
 | flow/ | synthesis settings and the Tcl stages of the flow, synthesis to GDS and the hand-off views |
