@@ -52,6 +52,57 @@ source flow/backend_reports.tcl
 stage_report $build/reports/10_global_route.rpt
 write_db $build/10_global.odb
 
+# CLOCK LAYERS AT GLOBAL ROUTE
+# The global router's length by layer of each clock net that drives a buffer or gate, and their share on M6 and M7.
+# It counts the routes between gcells, not the pin stubs that the detailed router adds. The nets go to the router by
+# object, since names with brackets are not found by pattern.
+set trunk_nets {}
+set nets [list [$block findNet core_clk] [$block findNet axi_clk]]
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set drives_cells 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal] || ![regexp {^(BUF|ICG|INV)} [[[$pin getInst] getMaster] getName]]} continue
+        set drives_cells 1
+        foreach output [[$pin getInst] getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    if {$drives_cells} {
+        lappend trunk_nets $net
+    }
+}
+set layers_file $build/reports/10_clock_layers.csv
+grt::create_wl_report_file $layers_file 1
+foreach net $trunk_nets {
+    grt::report_net_wire_length $net 1 0 1 $layers_file
+}
+set file [open $layers_file]
+set header [split [string trim [gets $file]]]
+set upper 0.0
+set total 0.0
+set rows 0
+while {[gets $file line] >= 0} {
+    set fields [split [string trim $line]]
+    foreach name $header value $fields {
+        if {[regexp {^M(\d)_wl$} $name -> level]} {
+            set total [expr {$total + $value}]
+            if {$level in {6 7}} {
+                set upper [expr {$upper + $value}]
+            }
+        }
+    }
+    incr rows
+}
+close $file
+if {$rows != [llength $trunk_nets] || $total <= 0} {
+    error "the clock layer report holds $rows of [llength $trunk_nets] trunk nets"
+}
+puts [format "clock nets that drive buffers or gates: %d, %.1f%% of %.1f um on M6 and M7 at global route" $rows \
+    [expr {100 * $upper / $total}] $total]
+
 # ROUTE_GLOBAL_ONLY=1 ends the stage here, for work that is judged at global route.
 if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
     puts [format "global route only: overflow %d, setup %.1f ps" $overflow [sta::time_sta_ui [sta::worst_slack_cmd max]]]

@@ -99,3 +99,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - -
      - -
      - -
+   * - :doc:`09_trunk_rule`
+     - global route (new RTL, both trees with the trunk rule)
+     - 3
+     - -
+     - -3.9 (geometric trunk), -41.3 (stock-based)
+     - -
+     - +0.5 at the tree stage (geometric trunk)
+     - 0
+     - -
+     - -
