@@ -124,9 +124,23 @@ proc split_groups {items count span load {anchor {}}} {
 }
 
 # One level of buffers between a net and the given loads on it, one buffer at the centre of each group.
+# An SRAM's clock pin takes a leaf buffer of its own beside the pin. Grouped with registers, two of them saw 85 and
+# 93 ps of transition at SS at the end of the wire into the macro.
 proc buffer_level {net loads master limits prefix {grouped_only 0}} {
+    set registers {}
+    set groups {}
+    foreach pin $loads {
+        if {!$grouped_only && [[[$pin getInst] getMaster] isBlock]} {
+            lappend groups [items [list $pin]]
+        } else {
+            lappend registers $pin
+        }
+    }
+    if {[llength $registers]} {
+        set groups [concat $groups [split_groups [items $registers] {*}$limits]]
+    }
     set index 0
-    foreach group [split_groups [items $loads] {*}$limits] {
+    foreach group $groups {
         if {$grouped_only && [llength $group] == 1} continue
         set pins [lmap item $group {lindex $item 2}]
         set buffer [new_buffer $master ${prefix}_$index {*}[centre $pins] $net]

@@ -94,3 +94,36 @@ Not run: the clock report at global route (it times with placement parasitics on
 tree stage's database), the trunk share of the stock-based tree at global route, and
 detailed routing of either trial. The SRAM clock figures rest on its typical-only
 view and are estimates.
+
+SRAM clock pins
+---------------
+
+The two tree pins over 70 ps were SRAM clock pins, weight_store/macro[0] and
+macro[8] (93.4 and 85.2 ps at SS), on one BUFx16f leaf with ten lane 1 registers 30
+µm away. Each SRAM clock pin now takes a leaf buffer of its own beside the pin. The
+same trial (placed database of runs/07, flow/cts_tree.tcl, ``make clock-report``)
+then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SRAM pins grouped with registers
+     - A leaf for each SRAM pin
+   * - worst clock transition at SS / TT / FF
+     - 93.4 / 85.1 / 81.2 ps
+     - 66.5 / 65.5 / 68.6 ps
+   * - worst at a register or macro pin at TT (60 ps bar)
+     - 85.1 ps
+     - 28.9 ps
+   * - skew at SS
+     - 145.5 ps
+     - 142.0 ps
+   * - setup / hold at the tree stage, hold buffers
+     - +1.4 / +0.5 ps, 2,482
+     - +4.2 / +1.2 ps, 2,130
+
+Insertion stays at 464.2 ps. Its latest sinks, the write-data registers of
+weight_store/macro[11], sit below the gate weight_store/_10889_ (128 registers) and
+three levels of fanout buffers, about 95 ps below the gate, because the gate's
+registers spread further than the fanout buffers' span limit.
