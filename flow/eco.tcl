@@ -34,13 +34,21 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
     # judges setup again after the hold buffers.
     extract $build/10_route.odb $build/11_route.spef
     set input $build/10_route.odb
-    foreach {step corner script} {
+    set steps {
         ss SS flow/eco_slow.tcl
         tt TT flow/eco_hold.tcl
         ff FF flow/eco_hold.tcl
         recheck SS flow/eco_recheck.tcl
-    } {
-        set output [expr {$step eq "recheck" ? "$build/11_repaired.odb" : "$build/11_$step.odb"}]
+    }
+
+    # ECO_POWER=1 moves cells to a higher Vt where SS setup allows, in a last SS session. It still stops on its own
+    # final check (runs/10), so it is left out of the default stage.
+    if {[info exists ::env(ECO_POWER)]} {
+        lappend steps power SS flow/eco_power.tcl
+    }
+    set last [lindex $steps end-2]
+    foreach {step corner script} $steps {
+        set output [expr {$step eq $last ? "$build/11_repaired.odb" : "$build/11_$step.odb"}]
         session $step $script ECO_STEP=$step ECO_CORNER=$corner ECO_INPUT=$input ECO_SPEF=$build/11_route.spef \
             ECO_OUTPUT=$output
         set input $output

@@ -28,6 +28,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
 set_routing_layers -signal M2-M7 -clock M6-M7
 
 # Each net's pins, with their cell's master and place. A net whose signature changes loses its wires.
+# Masters are compared without their Vt suffix. The three flavours of each ASAP7 master have the same LEF but for the
+# Vt implant layers, so a cell that only changes its Vt stays locked and end_edits keeps its nets' wires. The
+# incremental global route still reroutes the nets of any cell swapped while it is open.
+proc footprint {master} {
+    regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {}
+}
+
 proc net_signatures {} {
     set signatures {}
     foreach net [$::block getNets] {
@@ -35,7 +42,7 @@ proc net_signatures {} {
         set pins {}
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            lappend pins [list [$inst getName] [[$pin getMTerm] getName] [[$inst getMaster] getName] \
+            lappend pins [list [$inst getName] [[$pin getMTerm] getName] [footprint [$inst getMaster]] \
                 [$inst getLocation] [$inst getOrient]]
         }
         dict set signatures [$net getName] [lsort $pins]
@@ -52,7 +59,7 @@ if {[info exists ::env(ECO_OUTPUT)]} {
     global_route -start_incremental
     set masters {}
     foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set masters [$inst getName] [footprint [$inst getMaster]]
     }
     set signatures [net_signatures]
 }
@@ -148,13 +155,13 @@ proc corner_report {file} {
 }
 
 # END OF THE EDITS
-# Only new and resized cells may move: every other placed cell is locked around the legalizer. The changed nets lose
-# their wires and get new guides from the incremental global route.
+# Only new and resized cells may move: every other placed cell, a Vt swap included, is locked around the legalizer.
+# The changed nets lose their wires and get new guides from the incremental global route.
 proc end_edits {} {
     set locked {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
+        if {[dict exists $::masters $name] && [dict get $::masters $name] eq [footprint [$inst getMaster]]
                 && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst

@@ -109,3 +109,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - -
      - -
+   * - :doc:`10_vt_recovery`
+     - ECO Vt recovery session, stopped on its final check (runs/04's layout)
+     - 3
+     - -
+     - +8.8 (session)
+     - -
+     - -7.4 (SS, session)
+     - -
+     - -
+     - -
