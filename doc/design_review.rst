@@ -196,8 +196,10 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        and wire length, with no delay chain on the latest path.
      - The geometric trunk of runs/07 reads 464.2 ps of insertion at SS at the
        tree stage, with its earliest sink at 318.6 ps: not met. The latest sinks
-       are the SRAM write-data registers on an ungated tap. Not yet read at global
-       route or on a final layout.
+       are the write-data registers of weight_store/macro[11], below the gate
+       weight_store/_10889_ and three levels of fanout buffers, since that gate's
+       128 registers spread beyond the fanout buffers' span (runs/09). No delay
+       chain lies on that path.
    * - C3
      - Keeping registers off the trunk nets lifts the M6 and M7 share only to the
        79.7% that buffer-only nets held in the first pass, because gate outputs into
@@ -206,8 +208,10 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - high
      - Every clock net that drives a buffer or gate is routed on M6 and M7 under
        the non-default rule. Balancing uses tap position and wire length.
-     - Not yet run: the trunk-share check needs a global route or a final
-       layout of a tree built this way.
+     - The trunk rule was not applied before runs/09 (a malformed create_ndr).
+       With it, the global route of the geometric trunk reads 90.3% of 13,301.5
+       µm on M6 and M7 over its 369 nets that drive buffers or gates (runs/09).
+       The final layout's trunk share is read by make trunk-share.
    * - C4
      - A register written with its reset first and its enable second maps to a flop
        with reset over enable. Gated on its enable alone, it takes the reset only
