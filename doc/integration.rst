@@ -85,9 +85,11 @@ period. Both clocks enter at the middle of the north edge.
 The block's insertion delay is at most 350 ps and its skew at most 80 ps over both
 trees together. The combiner should match its own clock tree to this insertion
 delay, since the combiner port budgets count from the mean clock arrival at the
-block's registers. The final layout misses both limits (signoff/pending), and the
-timing models give the insertion delay that it has at each corner (Timing models,
-below). A read presented on comb_rd and comb_addr in cycle k returns
+block's registers. The routed layout of the present RTL misses both limits
+(signoff/pending): the clock report reads 427.3 ps of insertion and 142.9 ps of skew
+at SS, 319.5 and 105.2 ps at TT and 273.7 and 90.2 ps at FF, with extracted
+parasitics, on the layout before its ECO (runs/11). The timing models of a final
+layout give the insertion delay that it has at each corner (Timing models, below). A read presented on comb_rd and comb_addr in cycle k returns
 comb_data and comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
 
 Resets
@@ -130,7 +132,8 @@ target of at most 15% (``make reports`` on the final layout of runs/04; runs/03 
 7.1%, 2.33 of 33.07 mW).
 These figures are of the frozen RTL, which had a unit gate above every bank gate.
 The present RTL gates each register bank once, on an enable that includes its unit's
-activity, and its idle power has not been measured yet. The macros, the reset flops
+activity. Its routed layout, before the ECO, reads 10.3% at TT (3.206 of 30.985 mW)
+and 18.0% at SS (4.845 of 26.846 mW), over the target at SS (runs/11). The macros, the reset flops
 and 210 flops in groups of fewer than 8 run on ungated clocks, so an idle block
 clocks the trunk, the gates' clock pins and little else.
 

@@ -119,3 +119,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - -
      - -
      - -
+   * - :doc:`11_whole_run`
+     - GDS and sign-off of the routed layout, ECO not run
+     - 3
+     - 84,721 (synthesis)
+     - -28.4
+     - -406.7
+     - +23.7 (SS), -2.4 (FF)
+     - 0
+     - 1
+     - 12,803

@@ -9,22 +9,23 @@ swaps at the symbol strobe. It is one flat block on ASAP7, 850 MHz core clock an
 425 MHz AXI4-Lite clock, closed at SS (0.63 V, 100 C) with 5% OCV and a 6% aging
 derate.
 
-![Final layout of runs/04: standard cells coloured by unit, SRAMs outlined, the routed clock trunk in black](doc/layout.png)
+![Routed layout of runs/11: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/11_layout.png)
 
-The picture is the ECO's final layout of the frozen RTL (runs/04), drawn by `make
-layout-picture` from the final database.
+The picture is the detailed-routed layout of the new RTL (runs/11), drawn by `make
+layout-picture` from its final database.
 
-The block is **not signed off**. The frozen RTL was taken to GDS and through a whole
-sign-off run in both modes at SS, TT and FF (runs/03, commit 1eb4525), and an ECO on
-that routed layout took hold from -95.4 to -13.9 ps at SS (runs/04). Setup on five
-endpoints, hold at SS and FF, data transition on four pins, and the clock tree's
-insertion, skew, transition and trunk layers are still missed. Every miss stands in
-signoff/pending with its figure.
+The block is **not signed off**. The RTL with one clock-gate level (below) was taken
+from a clean checkout through synthesis, the geometric clock trunk, global and
+detailed routing to GDS (runs/11, commit 682df98), and sign-off judged that routed
+layout before the ECO stage, which had not run by then. Sign-off ended SIGNOFF FAIL:
+setup at SS (-28.4 ps), hold at FF (-2.4 ps on one endpoint), data transition, one
+routing and one DRC marker are missed, and its clock transition and port-register
+skew now pass.
+Every miss stands in signoff/pending with its figure.
 
-Since then the RTL has changed for the clock structure (below), and the new RTL has
-been taken through placement and a trial clock tree only (runs/07). No routed run or
-sign-off run of it has been made, so the figures in the table are still those of the
-frozen RTL unless the row says otherwise.
+The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
+before; rows of the table below that name them have not been measured again on the
+new RTL.
 
 ## RTL freeze and the change after it
 
@@ -48,31 +49,32 @@ zero start state, showed equal outputs in every cycle of the twelve testbench ru
 Figures name the run that made them; runs/ holds the records and the run table.
 runs/03 was made at commit 1eb4525, the ECO of runs/04 with the scripts of 146130c on
 that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's views,
-and runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3.
+runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3, and
+runs/11 at commit 682df98.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -21.0 ps, 5 endpoints (sign-off, extracted; -16.1 ps before the ECO) | runs/04, runs/03 |
-| hold at SS, TT, FF | 0 ps | -13.9 ps, met, -2.7 ps (sign-off; -95.4, -48.6, -43.8 ps before the ECO) | runs/04, runs/03 |
-| aged timing, one late cell derate of 1.113 set last | no violation | -21.0 ps on the final layout; +6.1 ps placed with the new RTL | runs/04 (`make aged-final`), runs/07 |
+| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met | runs/11 |
+| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/11, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,347 (workload), 20,115 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,721 after synthesis of the new RTL (85,133 frozen) | runs/07, runs/03 |
-| utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54.8% final | runs/02, runs/03 |
+| utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/11 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 14.9% of final cells | runs/03 (`make vt-share`) |
-| data transition | 150 ps | 4 pins over at SS, worst 197 ps (126 before the ECO) | runs/04, runs/03 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 576.8 ps, 115.6 ps final; 464.2 ps, 145.5 ps at the tree stage of the new RTL | runs/03, runs/07 |
-| clock transition | 70 ps (60 ps at register pins at TT) | 165.4 ps at SS, 149.2 ps at a register pin at TT | runs/03, runs/04 |
-| clock nets on M6 and M7 | 90% of length | 39.9% of 27,819 µm | runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 7.1% at TT on the frozen RTL's final layout; 11.0% at TT and 18.5% at SS at the tree stage of the new RTL (placement estimates) | runs/03, runs/07 (`make idle-power`) |
-| static IR drop | 2% per rail | 0.47% with ideal supplies at the M9 pins | runs/03 |
-| scan shift through every chain | 16 chains | pass on the final netlist, 10,446 flops | runs/03 (`make scan-shift`) |
-| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/03 (`make reset-xcheck`) |
-| no gated flop with its reset outside the gate | none | pass on the frozen and new synthesized netlists and the ECO's final netlist | `make gate-reset` |
-| DRC, LVS, antennas | clean | 0, traced clean, no antenna rules in the kit (runs/03; not run on the ECO's layout) | runs/03 |
+| SLVT share | 28% | 13.9% of 98,299 cells on the routed layout | runs/11 (`make vt-share`) |
+| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO) | runs/11 |
+| insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL | runs/11, runs/03 (`make clock-report`) |
+| clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
+| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route); 39.9% on the frozen RTL | runs/11, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL (7.1% at TT on the frozen RTL) | runs/11, runs/03 (`make idle-power`) |
+| static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
+| scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
+| control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/11 (`make reset-xcheck`) |
+| no gated flop with its reset outside the gate | none | pass on the synthesized and routed netlists of the new RTL | runs/11 (`make gate-reset`) |
+| DRC, LVS, antennas | clean | 1 marker (V1.S.2), LVS traced clean, router's antenna check 0 (routed layout before the ECO) | runs/11 |
 
 ## Aging
 
@@ -89,22 +91,27 @@ Closed: the specification and reference model, the RTL at three lanes with one c
 gate level, the testbench (twelve runs, all passing, with mutants and coverage in
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
 long-life grade, a flow that builds the GDS from a clean checkout with `make
-signoff`, the hand-off views with their read-back (runs/06) and the reports. Sign-off
-passed on the frozen RTL's layout for size, function, coverage, gate-level
-simulation, equivalence and the RTL match, crossings, placement, macros, grid,
-routing, IR drop, power, DRC, LVS, corners, parasitics and the constraints.
+signoff`, the hand-off views with their read-back (runs/06) and the reports. On the
+new RTL's routed layout (runs/11) sign-off passed for size, function, coverage,
+mutants, gate-level simulation, equivalence and the RTL match, LVS, crossings,
+parasitics, corners, placement, power, constraints, the grid, macros and static IR
+drop. Its clocks check failed only on a stale pending row, which is now removed.
 
 Open:
 
-- the clock tree: a geometric trunk from ports on the north edge, fenced lanes and
-  one gate level reached 464.2 ps of insertion and 145.5 ps of skew at SS at the tree
-  stage of the new RTL, against 350 and 80 (runs/07); it is not routed, and the
-  stock-based tree stays the flow's tree;
-- setup, hold and transition after routing, which the ECO stage now repairs one
-  corner to a session (runs/04 and the repair-only trial in runs/07); the scan chains
-  are not yet reordered after the tree, and scan hops take most hold buffers;
-- runs/signoff.csv has no recorded run, and no layout of the new RTL has been
-  routed or judged by sign-off;
+- the clock tree's insertion and skew: three trees, each recorded in runs/, missed
+  350 and 80 ps; the geometric trunk, now the flow's tree, reads 427.3 ps and 142.9
+  ps at SS on the routed layout of the new RTL, with its clock transition and
+  register pins within their limits (runs/11); 85.2% of its buffer-driving length is
+  on M6 and M7 after detailed routing, against 91.4% at global route;
+- the ECO stage has not yet run on the new RTL's routed layout, so setup (-28.4 ps at
+  SS), hold (-2.4 ps at FF on one endpoint), data transition (98 pins over at SS)
+  and one routing and one DRC marker stand as routed (runs/11);
+- runs/signoff.csv has no recorded run: the whole run with `--record` was stopped
+  before its ECO for time;
+- idle power at SS (18.0% on the routed layout of runs/11); a Vt recovery session for
+  the ECO cut SS leakage by 55% on runs/04's layout but still stops on its own
+  final check (runs/10), so it is not in the default flow;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
   of them, activity terms held on, are caught by `make gate-enables`;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
