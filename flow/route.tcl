@@ -33,29 +33,8 @@ if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route
 }
 puts "[regexp -all {GRT-0273} $route_messages] clock nets lost the spacing rule to congestion"
 
-# REPAIR AT GLOBAL ROUTE
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-# Setup is judged with the shift enable held low, as in the clock tree stage. Hold was repaired after the tree and
-# is left to sign-off here: at global route each hold round took over half an hour.
-global_route -start_incremental
-set_case_analysis 0 [get_ports scan_en]
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 4
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/10_congestion_repaired.rpt
-
-estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-source flow/backend_reports.tcl
-stage_report $build/reports/10_global_route.rpt
-write_db $build/10_global.odb
-
-# CLOCK LAYERS AT GLOBAL ROUTE
-# The global router's length by layer of each clock net that drives a buffer or gate, and their share on M6 and M7.
-# It counts the routes between gcells, not the pin stubs that the detailed router adds. The nets go to the router by
-# object, since names with brackets are not found by pattern.
+# TRUNK NETS
+# Clock nets that drive a buffer, inverter or gate, found from the clock ports.
 set trunk_nets {}
 set nets [list [$block findNet core_clk] [$block findNet axi_clk]]
 while {[llength $nets]} {
@@ -74,6 +53,47 @@ while {[llength $nets]} {
         lappend trunk_nets $net
     }
 }
+
+# REPAIR AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+# Setup is judged with the shift enable held low, as in the clock tree stage. Hold was repaired after the tree and
+# is left to sign-off here: at global route each hold round took over half an hour.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 4
+
+# Every cell on a trunk net stays where it is while the repair's cells are legalized. A trunk net that the
+# incremental route opens again loses its layer range: at 682df98, 21 of the 368 nets came back on M4 and M5, and
+# the trunk share fell from 98.5% to 91.4%.
+set trunk_cells {}
+foreach net $trunk_nets {
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend trunk_cells $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $trunk_cells {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $build/reports/10_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+source flow/backend_reports.tcl
+stage_report $build/reports/10_global_route.rpt
+write_db $build/10_global.odb
+
+# CLOCK LAYERS AT GLOBAL ROUTE
+# The global router's length by layer of each trunk net, and their share on M6 and M7. It counts the routes between
+# gcells, not the pin stubs that the detailed router adds. The nets go to the router by object, since names with
+# brackets are not found by pattern.
 set layers_file $build/reports/10_clock_layers.csv
 grt::create_wl_report_file $layers_file 1
 foreach net $trunk_nets {
