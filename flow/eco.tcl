@@ -41,9 +41,9 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
         recheck SS flow/eco_recheck.tcl
     }
 
-    # ECO_POWER=1 moves cells to a higher Vt where SS setup allows, in a last SS session. It still stops on its own
-    # final check (runs/10), so it is left out of the default stage.
-    if {[info exists ::env(ECO_POWER)]} {
+    # A last SS session moves cells to a higher Vt where SS setup allows, for the idle ratio at SS. ECO_POWER=0 leaves
+    # it out.
+    if {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"} {
         lappend steps power SS flow/eco_power.tcl
     }
     set last [lindex $steps end-2]
@@ -64,21 +64,104 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
 }
 
 read_db $build/11_repaired.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# DETAILED ROUTE
-# The command is quoted, not braced, so that the report path is substituted before tee runs it.
-tee -variable route_messages "
-    detailed_route -output_drc $build/reports/11_route_drc.rpt -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
-"
-set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $route_messages] end]
-if {$violations eq ""} {
-    error "no violation count in the router's report"
+# MARKERS
+# Nets at a marker that the router left, or that sign-off's DRC deck found on a rule that the router does not know,
+# lose their wires and are routed again with the changed nets. Clock nets keep theirs, since they hold the trunk rule.
+proc router_marker_nets {report} {
+    set names {}
+    if {![file exists $report]} {
+        return $names
+    }
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend names $name
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $names]
 }
-puts "detailed route leaves $violations violations"
+
+proc nets_near {x y radius} {
+    set x [expr {round($x * $::dbu)}]
+    set y [expr {round($y * $::dbu)}]
+    set radius [expr {round($radius * $::dbu)}]
+    set found {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set paths [odb::dbWirePathItr]
+        $paths begin $wire
+        set path [odb::dbWirePath]
+        set shape [odb::dbWirePathShape]
+        set near 0
+        while {!$near && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $shape]} {
+                set box [$shape cget -shape]
+                if {[$box xMin] - $radius <= $x && [$box xMax] + $radius >= $x && [$box yMin] - $radius <= $y
+                        && [$box yMax] + $radius >= $y} {
+                    set near 1
+                    break
+                }
+            }
+        }
+        if {$near} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+proc unroute {names reason} {
+    set count 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} {
+            error "no net $name, named by $reason"
+        }
+        if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    puts "$count nets lose their wires: $reason"
+}
+
+# Sign-off's DRC markers on this layout, rule and place in µm (runs/11).
+set drc_markers {
+    V1.S.2 186.68 197.47
+}
+unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
+foreach {rule x y} $drc_markers {
+    unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
+}
+
+# DETAILED ROUTE
+# The command is quoted, not braced, so that the report path is substituted before tee runs it. Where markers are
+# left, their nets are routed again once, as above. What is then left stays for sign-off's routing check to judge.
+proc route {report} {
+    tee -variable messages "
+        detailed_route -output_drc $report -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+    "
+    set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $messages] end]
+    if {$violations eq ""} {
+        error "no violation count in the router's report"
+    }
+    puts "detailed route leaves $violations violations"
+    return $violations
+}
+set violations [route $build/reports/11_route_drc.rpt]
 if {$violations > 0} {
-    write_db $build/11_detailed.odb
-    error "detailed route leaves $violations violations, see $build/reports/11_route_drc.rpt"
+    unroute [router_marker_nets $build/reports/11_route_drc.rpt] "markers of the ECO route"
+    set violations [route $build/reports/11_route_drc_again.rpt]
+}
+if {$violations > 0} {
+    puts "detailed route leaves $violations violations after a second pass, see $build/reports/11_route_drc_again.rpt"
 }
 
 # FILL

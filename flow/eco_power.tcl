@@ -130,8 +130,8 @@ proc limit_violators {} {
 }
 set violators_before [limit_violators]
 
-# Cells in the dict go back to their master there, on the worst path to each endpoint that is too low and ahead of
-# each pin newly over its limit, until none is left on such a path. The endpoints' floors are the margin, or their
+# Cells in the dict go back to their master there, on the worst path to each endpoint that is too low or loading a
+# net of it, and ahead of each pin newly over its limit, until none is left on such a path. The endpoints' floors are the margin, or their
 # slack before the sweeps if that was lower.
 proc restore_low {originals} {
     global margin floors violators_before
@@ -143,8 +143,17 @@ proc restore_low {originals} {
             set endpoint [get_full_name [$end pin]]
             set floor [expr {[dict exists $floors $endpoint] ? [dict get $floors $endpoint] : $margin}]
             if {[sta::time_sta_ui [$end slack]] >= $floor - 0.1} continue
+            # A swapped cell that only loads a net of the path changes its delay too, by its input capacitance.
+            set cells {}
             foreach pin [[$end path] pins] {
-                set cell [sta::Pin_instance $pin]
+                lappend cells [sta::Pin_instance $pin]
+                if {[sta::Pin_is_driver $pin]} {
+                    foreach load [get_pins -quiet -of_objects [sta::Pin_net $pin]] {
+                        lappend cells [sta::Pin_instance $load]
+                    }
+                }
+            }
+            foreach cell $cells {
                 if {[dict exists $originals $cell]} {
                     replace_cell $cell [dict get $originals $cell]
                     dict unset originals $cell
@@ -248,14 +257,50 @@ while 1 {
         lappend restored $cell
     }
 }
-set low 0
-foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_full_name [$end pin]]
-    if {[sta::time_sta_ui [$end slack]] < [expr {[dict exists $floors $endpoint] ? [dict get $floors $endpoint] :
-            $margin}] - 0.1} {
-        incr low
+proc low_endpoints {} {
+    global margin floors
+    set low {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+            -endpoint_path_count 1] {
+        set endpoint [get_full_name [$end pin]]
+        if {[sta::time_sta_ui [$end slack]] < [expr {[dict exists $floors $endpoint] ? [dict get $floors $endpoint] :
+                $margin}] - 0.1} {
+            lappend low [$end pin]
+        }
     }
+    return $low
 }
+
+# An endpoint can stay too low with no swapped cell on its worst path or on that path's nets (33 of them on runs/11's
+# layout, 1.8 ps below their floors). Every swapped cell in its fan-in cone, and on the nets that the cone drives,
+# then goes back.
+while 1 {
+    set low [low_endpoints]
+    if {[llength $low] == 0} break
+    set cone {}
+    foreach cell [get_fanin -to $low -flat -only_cells] {
+        lappend cone $cell
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            foreach load [get_pins -quiet -of_objects [sta::Pin_net $output]] {
+                lappend cone [sta::Pin_instance $load]
+            }
+        }
+    }
+    set back 0
+    foreach cell $cone {
+        if {[dict exists $originals $cell]} {
+            replace_cell $cell [dict get $originals $cell]
+            dict unset originals $cell
+            dict unset swaps $cell
+            lappend restored $cell
+            incr back
+        }
+    }
+    puts "$step: [llength $low] endpoints too low, $back swapped cells of their fan-in cones go back"
+    if {$back == 0} break
+    read_parasitics
+}
+set low [llength $low]
 
 # REPORT
 set changes [dict create {SL L} 0 {L R} 0 {SL R} 0]
