@@ -242,8 +242,8 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
        18.5%, not met at SS, idle-power in signoff/pending). make clock-report
        now runs TT in both modes with the 60 ps bar at register and macro clock
-       pins. flow/cts.tcl makes every gate an LVT ICGx2, and the geometric
-       trunk of runs/07 sizes each LVT gate for its load.
+       pins. The stock-based tree of runs/03 made every gate an LVT ICGx2, and
+       the geometric trunk (flow/cts_tree.tcl) sizes each LVT gate for its load.
 
 Cases that were worked and held include a read in flight across a swap, two strobes
 in a row, the 2:1 edge pairings, shift mode with lockup latches, the write and read

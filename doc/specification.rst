@@ -930,7 +930,7 @@ ungated tap, at 464.2 ps.
 The trial misses the budget by about 140 ps at its latest sink, so the tree is not
 yet built to this plan. It is still the flow's tree (flow/cts_tree.tcl), because at
 global route it met the trunk share (90.3%) and came within 3.9 ps of setup, where
-the stock-based tree of runs/03 (flow/cts.tcl, kept as the alternative) stayed at
+the stock-based tree of runs/03, since removed from the flow, stayed at
 -41.3 ps behind its balancing chains (runs/09). With the
 trunk and every gate's clock pin toggling in idle, the trial's idle ratio is 11.0%
 at TT and 18.5% at SS (runs/07), over the 15% target at SS. If a tree built to the

@@ -8,13 +8,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 # CLOCK TREE
 # flow/cts_tree.tcl builds a geometric trunk to fixed taps, with one gate and leaf buffers below each tap, in place
-# of clock_tree_synthesis. flow/cts.tcl, the tree builder's tree with balancing chains, stays as the alternative
-# (CTS_SCRIPT=flow/cts.tcl). Both end in flow/cts_repair.tcl.
-CTS_SCRIPT ?= flow/cts_tree.tcl
+# of clock_tree_synthesis, and ends in flow/cts_repair.tcl.
 cts: $(BUILD)/9_cts.odb
-$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb $(CTS_SCRIPT) flow/cts_repair.tcl flow/scan_reorder.tcl $(BACKEND_READ)
+$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb flow/cts_tree.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(BACKEND_READ)
 	mkdir -p $(LOGS) $(REPORTS)
-	BUILD=$(BUILD) $(BACKEND_OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/9_cts.log
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/cts_tree.tcl 2>&1 | tee $(LOGS)/9_cts.log
 
 # GLOBAL ROUTE
 # The routing stage stopped after global routing and its repair, for work that is judged there.
