@@ -806,9 +806,10 @@ channel store's 352 full bits load on one shared enable.
 ch_valid, comb_rd and sym_strobe reach gate enables combinationally, so their input
 budgets also cover the path to the gates' enables.
 
-The testbench checks, on the RTL, that every activity term falls within 6 core cycles
-is low from 6 core cycles after the last port event of an idle block and stays low (make gate-enables). The bound
-is set by a strobe that swaps, which holds writes for four cycles after the swap.
+The testbench checks, on the RTL, that every activity term is low from 6 core cycles
+after the last port event of an idle block and stays low (make gate-enables). The
+bound is set by a strobe that swaps, which holds writes for four cycles after the
+swap.
 
 Idle and full load
 ~~~~~~~~~~~~~~~~~~
@@ -817,7 +818,9 @@ Idle, for the power target, means clocks running, resets released, and no channe
 beats, no solve, no combiner reads and no AXI traffic. Full load is the testbench's
 sustained workload (+test=workload): back-to-back frames with a new σ² each, every
 lane busy, a combiner read every cycle and a strobe every 256 cycles. The target is
-an idle standard-cell power of at most 15% of full load. It has not been measured.
+an idle standard-cell power of at most 15% of full load, read at TT and at SS on the
+final layout by make idle-power (scripts/idle_power). The README gives the figures
+of the last whole run.
 
 Floorplan
 ---------
@@ -900,7 +903,10 @@ We build the tree as follows.
   the core trunk's, along a path stretched until its tap's arrival meets the mean
   of the core taps.
 * Every net that drives buffers or gates takes the trunk rule (double spacing on M6
-  and M7) and is held to M6 and M7 in global routing. Leaf nets route below.
+  and M7) and is held to M6 and M7 in global routing. Leaf nets route below. The
+  cells on those nets stay locked while the repair at global route legalizes its
+  own cells, because the incremental route reroutes the net of a moved cell without
+  the clock layer range.
 * After the tree the scan chains are cut again so that the flops of one clock net
   follow each other (flow/scan_reorder.tcl).
 
