@@ -129,3 +129,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 1
      - 12,803
+   * - :doc:`13_trunk_lock`
+     - global route (trunk cells locked in its repair), stopped in detailed route
+     - 3
+     - -
+     - -2.4
+     - -8.0
+     - -
+     - 0
+     - -
+     - -
