@@ -136,7 +136,20 @@ proc unroute {names reason} {
 set drc_markers {
     V1.S.2 186.68 197.47
 }
+proc pin_net {name} {
+    if {![regexp {^(.*)/([^/]+)$} $name -> instance terminal] || [set inst [$::block findInst $instance]] eq "NULL"} {
+        error "no instance for the pin $name"
+    }
+    set pin [$inst findITerm $terminal]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "no net on the pin $name"
+    }
+    return [[$pin getNet] getName]
+}
+
 unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
+unroute [list [pin_net {weight_store/macro\[0\].sram.wdata\[62\]$_DFF_P_/SI}]] \
+    "a pin that lost its access points in the ECO route of runs/12"
 foreach {rule x y} $drc_markers {
     unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
 }
@@ -144,10 +157,23 @@ foreach {rule x y} $drc_markers {
 # DETAILED ROUTE
 # The command is quoted, not braced, so that the report path is substituted before tee runs it. Where markers are
 # left, their nets are routed again once, as above. What is then left stays for sign-off's routing check to judge.
+# The router can stop on a pin that has lost its access points, on a net that the ECO did not touch (DRT-1231, a
+# scan input of a weight-store flop on runs/11's layout, in round 2). That net loses its wires and the route starts
+# again, at most three times.
 proc route {report} {
-    tee -variable messages "
-        detailed_route -output_drc $report -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
-    "
+    for {set attempt 1} {1} {incr attempt} {
+        set failed [catch {
+            tee -variable messages "
+                detailed_route -output_drc $report -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+            "
+        } error]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]
+        if {[llength $pins] == 0 || $attempt == 3} {
+            error $error
+        }
+        unroute [lmap {- name} $pins {pin_net $name}] "pins without access points, attempt $attempt"
+    }
     set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $messages] end]
     if {$violations eq ""} {
         error "no violation count in the router's report"
