@@ -211,7 +211,11 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - The trunk rule was not applied before runs/09 (a malformed create_ndr).
        With it, the global route of the geometric trunk reads 90.3% of 13,301.5
        µm on M6 and M7 over its 369 nets that drive buffers or gates (runs/09).
-       The final layout's trunk share is read by make trunk-share.
+       The final layout's trunk share is read by make trunk-share: 85.2% on the
+       routed layout of runs/11. There the repair at global route had moved trunk
+       cells, and its incremental route put 21 trunk nets on M4 and M5. With
+       those cells locked, the global route reads 98.5% (runs/13); the detailed
+       route of that stage has not run.
    * - C4
      - A register written with its reset first and its enable second maps to a flop
        with reset over enable. Gated on its enable alone, it takes the reset only
@@ -240,7 +244,10 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - Idle power is measured at TT and SS, the 60 ps bar at TT is named, gates are
        LVT and sized for their load, and axi_clk is balanced by tap and wire.
      - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
-       18.5%, not met at SS, idle-power in signoff/pending). make clock-report
+       18.5%; runs/11 routed: 10.3% and 18.0%, not met at SS, idle-power in
+       signoff/pending). With the ECO's Vt recovery, the repaired database of
+       runs/12 reads 10.0% and 14.8% before its route, an estimate with 57 changed
+       nets unextracted. make clock-report
        now runs TT in both modes with the 60 ps bar at register and macro clock
        pins. The stock-based tree of runs/03 made every gate an LVT ICGx2, and
        the geometric trunk (flow/cts_tree.tcl) sizes each LVT gate for its load.

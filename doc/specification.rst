@@ -944,7 +944,11 @@ plan stays over it, the largest units take a gate at their tap in place of their
 bank gates, which still leaves one gate in series.
 
 Vt plan: LVT for flops and clock cells, SLVT for at most 28% of cells, RVT where
-slack allows, which also keeps leakage down for the idle target.
+slack allows, which also keeps leakage down for the idle target. The ECO stage ends
+its repair with a Vt recovery session at SS (flow/eco_power.tcl), which moves
+combinational cells one Vt up wherever the aged setup slack through them stays above
+15 ps. On runs/11's layout it took SS leakage of the standard cells from 1.570 to
+0.861 mW and the SLVT share from 13.9% to 4.7% (runs/12).
 
 Sizes and margins
 -----------------

@@ -129,6 +129,16 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 1
      - 12,803
+   * - :doc:`12_eco_new_rtl`
+     - ECO repair (session view) and route of runs/11's layout, route stopped
+     - 3
+     - -
+     - +8.8 (session)
+     - 0 (session)
+     - +25.4 (SS), +5.6 (FF), session
+     - -
+     - 1 (router, round 30)
+     - -
    * - :doc:`13_trunk_lock`
      - global route (trunk cells locked in its repair), stopped in detailed route
      - 3

@@ -17,10 +17,12 @@ layout-picture` from its final database.
 The block is **not signed off**. The RTL with one clock-gate level (below) was taken
 from a clean checkout through synthesis, the geometric clock trunk, global and
 detailed routing to GDS (runs/11, commit 682df98), and sign-off judged that routed
-layout before the ECO stage, which had not run by then. Sign-off ended SIGNOFF FAIL:
-setup at SS (-28.4 ps), hold at FF (-2.4 ps on one endpoint), data transition, one
-routing and one DRC marker are missed, and its clock transition and port-register
-skew now pass.
+layout before the ECO stage: SIGNOFF FAIL on setup at SS (-28.4 ps), hold at FF
+(-2.4 ps on one endpoint), data transition, and one routing and one DRC marker. The
+ECO stage then ran on that layout (runs/12). Its repair sessions met setup, hold and
+data transition at every corner in their own view and brought SS leakage from 1.570
+to 0.861 mW, but its detailed route had not converged when the run was stopped, so
+no layout with the ECO has been signed off and runs/signoff.csv has no row yet.
 Every miss stands in signoff/pending with its figure.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
@@ -50,13 +52,14 @@ Figures name the run that made them; runs/ holds the records and the run table.
 runs/03 was made at commit 1eb4525, the ECO of runs/04 with the scripts of 146130c on
 that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's views,
 runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3, and
-runs/11 at commit 682df98.
+runs/11 at commit 682df98, the ECO repair of runs/12 at dfdd07e on runs/11's layout, and
+runs/13 with the route stage of 500640d.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met | runs/11 |
-| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/11, runs/03 |
+| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. The ECO's repair reads +8.8 ps in its own session, not yet routed | runs/11, runs/12 |
+| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +25.4, +15.2, +5.6 ps after the ECO's repair in its own sessions | runs/11, runs/03, runs/12 |
 | aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,347 (workload), 20,115 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
@@ -64,12 +67,12 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,721 after synthesis of the new RTL (85,133 frozen) | runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/11 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 13.9% of 98,299 cells on the routed layout | runs/11 (`make vt-share`) |
-| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO) | runs/11 |
+| SLVT share | 28% | 13.9% of 98,299 cells on the routed layout; 4.7% of 98,359 after the ECO's Vt recovery (session count) | runs/11 (`make vt-share`), runs/12 |
+| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO); 0 at each corner after the ECO's repair in its own sessions | runs/11, runs/12 |
 | insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL | runs/11, runs/03 (`make clock-report`) |
 | clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route); 39.9% on the frozen RTL | runs/11, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL (7.1% at TT on the frozen RTL) | runs/11, runs/03 (`make idle-power`) |
+| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route); 98.5% at global route with the trunk cells locked, detailed route not yet run; 39.9% on the frozen RTL | runs/11, runs/13, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% (estimate) on the ECO's repaired database with Vt recovery, before its route (57 nets without wires); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
 | static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
 | scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
 | control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/11 (`make reset-xcheck`) |
@@ -100,18 +103,21 @@ drop. Its clocks check failed only on a stale pending row, which is now removed.
 Open:
 
 - the clock tree's insertion and skew: three trees, each recorded in runs/, missed
-  350 and 80 ps; the geometric trunk, now the flow's tree, reads 427.3 ps and 142.9
-  ps at SS on the routed layout of the new RTL, with its clock transition and
-  register pins within their limits (runs/11); 85.2% of its buffer-driving length is
-  on M6 and M7 after detailed routing, against 91.4% at global route;
-- the ECO stage has not yet run on the new RTL's routed layout, so setup (-28.4 ps at
-  SS), hold (-2.4 ps at FF on one endpoint), data transition (98 pins over at SS)
-  and one routing and one DRC marker stand as routed (runs/11);
-- runs/signoff.csv has no recorded run: the whole run with `--record` was stopped
-  before its ECO for time;
-- idle power at SS (18.0% on the routed layout of runs/11); a Vt recovery session for
-  the ECO cut SS leakage by 55% on runs/04's layout but still stops on its own
-  final check (runs/10), so it is not in the default flow;
+  350 and 80 ps; the geometric trunk, now the flow's only tree, reads 427.3 ps and
+  142.9 ps at SS on the routed layout of the new RTL, with its clock transition and
+  register pins within their limits (runs/11);
+- the trunk share: 85.2% on runs/11's routed layout. The repair at global route had
+  moved trunk cells and rerouted their nets on M4 and M5; with those cells locked the
+  global route reads 98.5% (runs/13), but no layout of that route stage has been
+  detail-routed yet;
+- the ECO on runs/11's layout (runs/12): its repair met setup (+8.8 ps at SS), hold
+  (+5.6 ps at FF) and data transition at every corner in its own sessions, and its
+  Vt recovery cut SS leakage from 1.570 to 0.861 mW, but its detailed route stood at
+  one violation after 30 rounds (the M3 spacing at weight_store/macro[9] that runs/11 had left) and was in its second pass when the run was stopped, so setup, hold, data transition, the routing
+  and DRC markers stand as sign-off read them before the ECO (runs/11);
+- runs/signoff.csv has no recorded run;
+- idle power at SS: 18.0% on runs/11's routed layout; 14.8% on the ECO's repaired
+  database before its route, an estimate with 57 changed nets unextracted (runs/12);
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
   of them, activity terms held on, are caught by `make gate-enables`;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
@@ -160,11 +166,14 @@ views-check`, with its failing inputs in `make views-faults`). doc/integration.r
 says what each view holds and how to read it. `make reports` writes the aged timing,
 the transitions at every corner and mode, the trunk-layer share and the idle power
 ratio of the final layout into build/reports. `make signoff SIGNOFF_FLAGS=--record`
-also writes the sign-off figures to runs/signoff.csv. The whole takes about three and a half
-hours on 8 threads. Each stage saves a database, and `make cts`, `make route`, `make
-eco`, `make final` and `make gds` restart from the stage before. `make eco
-ECO_REPAIR_ONLY=1` stops the ECO before its routing, and `make hold-buffers` counts
-the hold buffers of a database by class.
+also writes the sign-off figures to runs/signoff.csv. On 8 threads, synthesis to the routed
+layout took about three hours in runs/11 (two and a half in the detailed route), the
+ECO's repair about one hour and its route over one and a half in runs/12, and
+sign-off about one hour on 14 threads. Each stage saves a database, and `make cts`,
+`make route`, `make eco`, `make final` and `make gds` restart from the stage before.
+`make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
+routes from its repaired database, `ECO_POWER=0` leaves out its Vt recovery, and
+`make hold-buffers` counts the hold buffers of a database by class.
 
 ## Test command
 
