@@ -141,10 +141,13 @@ Rounds 5 to 7 used about one and a half of the eight threads (12 minutes of
 processor time in 9 minutes), working on a few clusters of markers. runs/04's ECO on
 the frozen RTL's layout had routed clean in five rounds and 33 minutes.
 
-The marker lies where a via on M3 meets the macro's bottom edge (y = 211.896 µm), a
-place that both routes of this layout chose again. Rerouting the net alone is
-unlikely to move it; moving the cell that the via serves away from the macro's edge
-is the next step, and was not tried.
+net28053 joins two buffers of the placement repair, place28053 at (174.3, 214.7) µm,
+west of macro[9], and place28052 at (230.7, 209.8) µm, beyond its east side. Its
+route runs along the macro's bottom edge (y = 211.896 µm), and the via at the
+macro's south-west corner lands within the M3 spacing of the macro's obstruction,
+in both routes of this layout. Rerouting the net along the same guide is unlikely to
+move it. Moving one of the buffers, or a guide that keeps the net off the macro's
+edge, is the next step, and was not tried.
 
 Idle power of the repaired database
 -----------------------------------
