@@ -5,9 +5,9 @@ This run takes the routed database of runs/11 (10_route.odb, route stage at 682d
 through the ECO stage, in the build folder of runs/11. Its inputs up to the detailed
 route are those of runs/11. flow/route.tcl has changed since (runs/13, trunk cells
 locked), and that stage was not run again, so the layout keeps runs/11's trunk nets.
-The plan was to go on to the final views and the whole sign-off with ``--record``;
-the ECO's detailed route had not converged when the run was stopped for time, so
-neither was made.
+The plan was to go on to the final views and the whole sign-off with ``--record``.
+The ECO's route took over two hours and ended with one marker, and there was no time
+left for either.
 
 The ECO's repair ran at commit dfdd07e (``ECO_REPAIR_ONLY=1``, openroad on 6
 threads) and its routing at 30c3bb7 (``ECO_ROUTE_ONLY=1 make eco``, 8 threads). The
@@ -134,8 +134,10 @@ route passed that round. Its violations after each round, and the rounds' times:
 
 The route took 1 h 35 min, pin access included, and left one marker, the M3 spacing
 between net28053 and the obstruction of weight_store/macro[9] that runs/11's route
-had left too (now at 186.91, 211.89 µm). The stage then unrouted net28053 and started
-its second pass.
+had left too (now at 186.91, 211.89 µm). The stage then unrouted net28053 and routed
+again: 18, 9 and then the same marker (reported twice) in every round to the 30th,
+in 34 minutes. The stage wrote 11_eco.odb with that marker, filled and extracted it,
+and timed it at each corner (below).
 
 Rounds 5 to 7 used about one and a half of the eight threads (12 minutes of
 processor time in 9 minutes), working on a few clusters of markers. runs/04's ECO on
@@ -148,6 +150,37 @@ macro's south-west corner lands within the M3 spacing of the macro's obstruction
 in both routes of this layout. Rerouting the net along the same guide is unlikely to
 move it. Moving one of the buffers, or a guide that keeps the net off the macro's
 edge, is the next step, and was not tried.
+
+Timing of the ECO's layout
+--------------------------
+
+The stage's own corner reports on 11_eco.odb, extracted after the route, each corner
+in a session of its own (flow/eco_report.tcl, functional mode):
+
+.. code-block:: text
+
+   SS setup worst    -18.9 ps, 32 endpoints below 0
+   SS hold  worst     24.3 ps, 0 endpoints below 0
+   SS slew  3 pins over
+   TT setup worst    212.5 ps, 0 endpoints below 0
+   TT hold  worst     15.2 ps, 0 endpoints below 0
+   TT slew  0 pins over
+   FF setup worst    298.5 ps, 0 endpoints below 0
+   FF hold  worst      3.9 ps, 0 endpoints below 0
+   FF slew  0 pins over
+
+The route took 27.7 ps of setup at SS from the repair's view (+8.8 ps), as runs/04's
+route took 30 ps. The worst path is again lane 1's writeback_coarse[1] to its w_data
+registers, whose net now runs through the buffer placed halfway along it. The three
+pins over 150 ps at SS (output35217/A 167.0 ps, place15885/Y 154.8 ps,
+weight_store/_08122_/B2 150.2 ps) are on nets that the route changed. Sign-off did
+not run, so these are the stage's figures only. The setup path wants a fix in the RTL or
+in placement rather than after routing: lane 1's w_data registers sit near the
+weight store's write mux, 60 to 90 µm from the logic that drives them.
+
+``make trunk-share`` on 11_eco.odb reads 83.6% of 12,716.0 µm on M6 and M7 (runs/11:
+85.2%). The same nets lead the list below M6 as in runs/11, the trunk nets that its
+repair at global route had rerouted on M4 and M5 (runs/13).
 
 Idle power of the repaired database
 -----------------------------------
@@ -169,7 +202,6 @@ the swaps removed is about 0.71 mW, and full load by 1.37 mW.
 Not run
 -------
 
-The end of the ECO route, fill, the ECO's extraction and corner reports, the final
-views, GDS, sign-off, the own checks other than idle power, the views and the
-reports. Timing after the ECO is known only from its repair sessions, with placement
-estimates on the changed nets, and runs/04 lost 30 ps of setup to its route.
+The final views, GDS, sign-off, DRC, the own checks other than idle power and trunk
+share, the views and the reports. Timing after the ECO is known only
+from the stage's own reports above.

@@ -130,14 +130,14 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 1
      - 12,803
    * - :doc:`12_eco_new_rtl`
-     - ECO repair (session view) and route of runs/11's layout, route stopped
+     - ECO of runs/11's layout, routed; the stage's own extracted reports, not signed off
      - 3
      - -
-     - +8.8 (session)
-     - 0 (session)
-     - +25.4 (SS), +5.6 (FF), session
+     - -18.9
      - -
-     - 1 (router, round 30)
+     - +24.3 (SS), +3.9 (FF)
+     - -
+     - 1 (router)
      - -
    * - :doc:`13_trunk_lock`
      - global route (trunk cells locked in its repair), stopped in detailed route

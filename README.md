@@ -19,10 +19,10 @@ from a clean checkout through synthesis, the geometric clock trunk, global and
 detailed routing to GDS (runs/11, commit 682df98), and sign-off judged that routed
 layout before the ECO stage: SIGNOFF FAIL on setup at SS (-28.4 ps), hold at FF
 (-2.4 ps on one endpoint), data transition, and one routing and one DRC marker. The
-ECO stage then ran on that layout (runs/12). Its repair sessions met setup, hold and
-data transition at every corner in their own view and brought SS leakage from 1.570
-to 0.861 mW, but its detailed route had not converged when the run was stopped, so
-no layout with the ECO has been signed off and runs/signoff.csv has no row yet.
+ECO stage then ran on that layout (runs/12). Its repair brought SS leakage from 1.570
+to 0.861 mW, but after its route the stage's own reports still read -18.9 ps of setup
+at SS and one routing marker, and no layout with the ECO has been signed off, so
+runs/signoff.csv has no row yet.
 Every miss stands in signoff/pending with its figure.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
@@ -58,8 +58,8 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. The ECO's repair reads +8.8 ps in its own session, not yet routed | runs/11, runs/12 |
-| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +25.4, +15.2, +5.6 ps after the ECO's repair in its own sessions | runs/11, runs/03, runs/12 |
+| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. After the ECO's repair and route, -18.9 ps on 32 endpoints in the stage's own extracted report, not signed off | runs/11, runs/12 |
+| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +24.3, +15.2, +3.9 ps after the ECO in the stage's own extracted reports | runs/11, runs/03, runs/12 |
 | aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,347 (workload), 20,115 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
@@ -68,10 +68,10 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/11 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
 | SLVT share | 28% | 13.9% of 98,299 cells on the routed layout; 4.7% of 98,359 after the ECO's Vt recovery (session count) | runs/11 (`make vt-share`), runs/12 |
-| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO); 0 at each corner after the ECO's repair in its own sessions | runs/11, runs/12 |
+| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO); after the ECO 3 pins at SS and none at TT and FF in the stage's own extracted reports | runs/11, runs/12 |
 | insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL | runs/11, runs/03 (`make clock-report`) |
 | clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route); 98.5% at global route with the trunk cells locked, detailed route not yet run; 39.9% on the frozen RTL | runs/11, runs/13, runs/03 (`make trunk-share`) |
+| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route), 83.6% after the ECO; 98.5% at global route with the trunk cells locked, detailed route not yet run; 39.9% on the frozen RTL | runs/11, runs/12, runs/13, runs/03 (`make trunk-share`) |
 | idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% (estimate) on the ECO's repaired database with Vt recovery, before its route (57 nets without wires); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
 | static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
 | scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
@@ -111,10 +111,13 @@ Open:
   global route reads 98.5% (runs/13), but no layout of that route stage has been
   detail-routed yet;
 - the ECO on runs/11's layout (runs/12): its repair met setup (+8.8 ps at SS), hold
-  (+5.6 ps at FF) and data transition at every corner in its own sessions, and its
-  Vt recovery cut SS leakage from 1.570 to 0.861 mW, but its detailed route stood at
-  one violation after 30 rounds (the M3 spacing at weight_store/macro[9] that runs/11 had left) and was in its second pass when the run was stopped, so setup, hold, data transition, the routing
-  and DRC markers stand as sign-off read them before the ECO (runs/11);
+  and data transition at every corner in its own sessions, and its Vt recovery cut
+  SS leakage from 1.570 to 0.861 mW. Its route cost 27.7 ps of setup (-18.9 ps on
+  32 endpoints at SS in the stage's extracted report, lane 1's write-data registers
+  far from their logic), left 3 pins over the transition limit at SS, and ended,
+  after a second pass, with the M3 spacing at weight_store/macro[9] that runs/11 had
+  left. There was no time left for the final views and sign-off, so the signed-off
+  figures are still those of runs/11 before the ECO;
 - runs/signoff.csv has no recorded run;
 - idle power at SS: 18.0% on runs/11's routed layout; 14.8% on the ECO's repaired
   database before its route, an estimate with 57 changed nets unextracted (runs/12);
