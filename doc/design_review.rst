@@ -245,9 +245,8 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        LVT and sized for their load, and axi_clk is balanced by tap and wire.
      - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
        18.5%; runs/11 routed: 10.3% and 18.0%, not met at SS, idle-power in
-       signoff/pending). With the ECO's Vt recovery, the repaired database of
-       runs/12 reads 10.0% and 14.8% before its route, an estimate with 57 changed
-       nets unextracted. make clock-report
+       signoff/pending). With the ECO's Vt recovery, the ECO's routed layout of
+       runs/12 reads 10.0% and 14.8%. make clock-report
        now runs TT in both modes with the 60 ps bar at register and macro clock
        pins. The stock-based tree of runs/03 made every gate an LVT ICGx2, and
        the geometric trunk (flow/cts_tree.tcl) sizes each LVT gate for its load.

@@ -135,8 +135,8 @@ The present RTL gates each register bank once, on an enable that includes its un
 activity. Its routed layout, before the ECO, reads 10.3% at TT (3.206 of 30.985 mW)
 and 18.0% at SS (4.845 of 26.846 mW), over the target at SS (runs/11). The ECO's Vt
 recovery moves combinational cells to a higher Vt where slack allows. On runs/11's
-layout its repaired database, before the ECO's route, reads 10.0% at TT and 14.8% at
-SS (3.765 of 25.476 mW), an estimate with 57 changed nets unextracted (runs/12).
+layout the ECO's routed result reads 10.0% at TT and 14.8% at SS (3.767 of 25.523
+mW), a layout that has not yet been signed off (runs/12).
 The macros, the reset flops and 210 flops in groups of fewer than 8 run on ungated
 clocks, so an idle block clocks the trunk, the gates' clock pins and little else.
 

@@ -182,22 +182,25 @@ weight store's write mux, 60 to 90 µm from the logic that drives them.
 85.2%). The same nets lead the list below M6 as in runs/11, the trunk nets that its
 repair at global route had rerouted on M4 and M5 (runs/13).
 
-Idle power of the repaired database
------------------------------------
+Idle power
+----------
 
 ``make idle-power`` ran on 11_repaired.odb, the database after the Vt recovery and
-before the ECO route. The 126 nets that the repair changed have no wires there, and
-the extraction leaves 57 nets unannotated, so the figures are estimates:
+before the ECO route, and then on the routed 11_eco.odb. Both leave the same 57 nets
+unannotated as runs/11's layout did.
 
 .. code-block:: text
 
-   TT: idle 3.040 mW over full load 30.417 mW of standard-cell power, 10.0%
-   SS: idle 3.765 mW over full load 25.476 mW of standard-cell power, 14.8%
-   IDLE POWER PASS: limit 15.0% at TT and SS
+   11_repaired.odb  TT: idle 3.040 mW over full load 30.417 mW of standard-cell power, 10.0%
+                    SS: idle 3.765 mW over full load 25.476 mW of standard-cell power, 14.8%
+   11_eco.odb       TT: idle 3.042 mW over full load 30.474 mW of standard-cell power, 10.0%
+                    SS: idle 3.767 mW over full load 25.523 mW of standard-cell power, 14.8%
+                    IDLE POWER PASS: limit 15.0% at TT and SS
 
 On runs/11's routed layout the same check read 10.3% at TT and 18.0% at SS (idle
 4.845 mW over 26.846 mW). Idle power at SS fell by 1.08 mW, of which the leakage that
-the swaps removed is about 0.71 mW, and full load by 1.37 mW.
+the swaps removed is about 0.71 mW, and full load by 1.32 mW. The ratio at SS passes
+with 0.2 points to spare.
 
 Not run
 -------

@@ -72,7 +72,7 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL | runs/11, runs/03 (`make clock-report`) |
 | clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
 | clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route), 83.6% after the ECO; 98.5% at global route with the trunk cells locked, detailed route not yet run; 39.9% on the frozen RTL | runs/11, runs/12, runs/13, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% (estimate) on the ECO's repaired database with Vt recovery, before its route (57 nets without wires); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% on the ECO's routed layout with Vt recovery (not signed off); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
 | static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
 | scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
 | control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/11 (`make reset-xcheck`) |
@@ -119,8 +119,8 @@ Open:
   left. There was no time left for the final views and sign-off, so the signed-off
   figures are still those of runs/11 before the ECO;
 - runs/signoff.csv has no recorded run;
-- idle power at SS: 18.0% on runs/11's routed layout; 14.8% on the ECO's repaired
-  database before its route, an estimate with 57 changed nets unextracted (runs/12);
+- idle power at SS: 18.0% on runs/11's routed layout, 14.8% on the ECO's routed
+  layout with its Vt recovery (runs/12), which has not yet reached sign-off;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
   of them, activity terms held on, are caught by `make gate-enables`;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
