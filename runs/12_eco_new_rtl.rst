@@ -130,7 +130,7 @@ route passed that round. Its violations after each round, and the rounds' times:
      - 2 to 12 min
    * - 11 to 30
      - 1
-     - under 1 min each
+     - mostly under 1 min
 
 The route took 1 h 35 min, pin access included, and left one marker, the M3 spacing
 between net28053 and the obstruction of weight_store/macro[9] that runs/11's route
@@ -147,8 +147,8 @@ net28053 joins two buffers of the placement repair, place28053 at (174.3, 214.7)
 west of macro[9], and place28052 at (230.7, 209.8) µm, beyond its east side. Its
 route runs along the macro's bottom edge (y = 211.896 µm), and the via at the
 macro's south-west corner lands within the M3 spacing of the macro's obstruction,
-in both routes of this layout. Rerouting the net along the same guide is unlikely to
-move it. Moving one of the buffers, or a guide that keeps the net off the macro's
+in both routes of this layout. Rerouting the net along the same guide did not move
+it. Moving one of the buffers, or a guide that keeps the net off the macro's
 edge, is the next step, and was not tried.
 
 Timing of the ECO's layout
