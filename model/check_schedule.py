@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lane_model  # noqa: E402
 import lane_schedule  # noqa: E402
 from lane_schedule import (FIRST_ISSUE, INIT_READ, LENGTH_LIMIT, READ_AFTER_WRITE,  # noqa: E402
-                           RSQRT_LATENCY, SHIFT_READ, TONE_PERIODS, WRITEBACK)
+                           RSQRT_LATENCY, SHIFT_READ, TONE_PERIODS, W_PORT, WRITEBACK)
 from rsqrt import rsqrt  # noqa: E402
 
 HANDOFF_LIMIT = 6
@@ -165,6 +165,8 @@ def static_check(entries, weight_request, failures):
             writes.setdefault(op["dest"], []).append((landed, cycle))
             if op["shift"] == "GRAM_DIAGONAL":
                 writes.setdefault("K%s" % op["dest"][1], []).append((landed, cycle))
+            if op["shift"] in ("SCALE_WEIGHT", "SCALE_BACK"):
+                writes.setdefault("W%s" % op["dest"][1:], []).append((cycle + W_PORT, cycle))
             current["last"] = cycle
             blocks.append(current)
             current = None

@@ -6,6 +6,7 @@ import sys
 INIT_READ = 1          # init value read at t+1
 SHIFT_READ = 1         # exponent and column scale of the writeback shift read at t+1
 WRITEBACK = 3          # destination written at the end of t+3
+W_PORT = WRITEBACK + 1  # W port register (w_data) written at the end of t+4, from a staging register
 READ_AFTER_WRITE = WRITEBACK + 1
 RSQRT_OPERAND_READ = 0  # operand read from D[j] in the request cycle p
 RSQRT_LATENCY = 16     # schedule margin: valid for any R up to 16
@@ -272,7 +273,9 @@ def schedule(rsqrt_latency=RSQRT_LATENCY):
         if cycle > 400:
             raise SystemExit("FAIL scheduler found no schedule")
     last_writeback = max(last for (_, last) in block_issue.values()) + WRITEBACK
-    weight_request = last_writeback + 1
+    last_port = max(last for name, (_, last) in block_issue.items()
+                    if by_name[name].shift in ("SCALE_WEIGHT", "SCALE_BACK")) + W_PORT
+    weight_request = max(last_writeback, last_port) + 1
     return table, weight_request
 
 

@@ -3,7 +3,7 @@ module lane_tb;
 
   localparam int TONES = 352;
   localparam int FRAMES_MAX = 16;
-  localparam int WEIGHT_REQUEST = 148;
+  localparam int WEIGHT_REQUEST = 149;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
