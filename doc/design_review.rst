@@ -76,7 +76,7 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        SUPERSEDED counts it. A strobe in the same cycle wins. S1 bounds when the
        overwrite may start.
      - +test=strobe_withheld (strobes withheld over two solves, SUPERSEDED,
-       solve_cycles 20,115 against 20,400)
+       solve_cycles 20,117 against 20,400)
    * - R7
      - With the capture registers at the die edge the farthest clock sink is about
        440 µm from the clock ports, through three trunk segments and two gates:
@@ -99,7 +99,7 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        keeps carry-save form ahead of one 40-bit adder, and the rsqrt latency is
        held to 16 cycles or less so that a tone fits 160 cycles.
      - The floorplan check in CI (scripts/check_floorplan.tcl, pin sides) and
-       model/check_schedule.py (w_req in cycle 148, hand-off 4 cycles). Placed
+       model/check_schedule.py (w_req in cycle 149, hand-off 4 cycles). Placed
        timing at SS, +2.1 ps (``make placed-timing``, runs/02).
    * - S1
      - Back-to-back frames with a strobe phase-locked to the solve period: each
@@ -168,7 +168,7 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - The first synthesis at four lanes gave 109,553 cells against the ceiling
        of 100,000.
      - medium
-     - LANES = 3, which gives 85,157 cells and solve_cycles 19,347 against
+     - LANES = 3, which gives 85,157 cells and solve_cycles 19,348 against
        20,400.
      - ``make synth`` (synth_stat.txt) and +test=workload
    * - C1

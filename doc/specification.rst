@@ -78,7 +78,7 @@ Lanes and throughput
 LANES is 3 by default, and 3 to 5 are accepted. The first synthesis at four lanes
 gave 109,553 cells against the ceiling of 100,000, and three lanes are the lowest
 count that meets the solve time, at about 85,000 instances (see Sizes and margins). With no stall a lane raises
-w_req 148 cycles after its start, and its write lands in cycle 149. The lanes are
+w_req 149 cycles after its start, and its write lands in cycle 150. The lanes are
 staggered by one tone period T = ceil(160 / LANES).
 
 .. list-table::
@@ -93,13 +93,13 @@ staggered by one tone period T = ceil(160 / LANES).
    * - 3 (built)
      - 54
      - 19,008
-     - 19,347
+     - 19,348
      - 22.8 µs
      - +test=workload
    * - 4
      - 40
      - 14,080
-     - 14,424
+     - 14,425
      - 17.0 µs
      - +test=workload with LANES = 4
    * - 5
@@ -129,19 +129,19 @@ cycles (see Solve, swap and combiner read). At three lanes we measured:
      - solve_cycles
      - Run
    * - no write held
-     - 19,251
+     - 19,253
      - +test=strobe_locked (third solve)
    * - strobe every 256 cycles
-     - 19,347
+     - 19,348
      - +test=workload
    * - strobe 600 cycles after the previous solve's end
-     - 19,713
+     - 19,714
      - +test=strobe_locked (second solve)
    * - no strobe, write held the full STROBE_WAIT of 1,024 cycles
-     - 20,115
+     - 20,117
      - +test=strobe_withheld (second solve)
 
-The worst case leaves 285 cycles (1.4%) below the limit. A STROBE_WAIT above its
+The worst case leaves 283 cycles (1.4%) below the limit. A STROBE_WAIT above its
 reset value of 1,024 can exceed the limit when strobes are late.
 
 Work per tone
@@ -257,8 +257,10 @@ floor(acc / 2^s) rounded half up.
 6. A scaling by r_j = m_j 2^(e_j − 16) is a MAC of its own (T m_j), written with
    s = 16 − e_j unless given above, so the writeback absorbs the exponent.
 7. The final scaling of W'_ic also writes W_ic for the port, rounded from the same
-   accumulator with s − k_i and saturated to 16 bits, into the lane's output
-   register, which drives w_data.
+   accumulator with s − k_i and saturated to 16 bits, into a staging register in
+   the lane. The output register that drives w_data loads from it one cycle
+   later: it sits beside the weight store's write mux, 60 to 90 µm away, and the
+   routed layout of runs/12 missed setup at SS where the rounding fed it directly.
 
 Rounding, saturation and singular input
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +451,7 @@ results are outstanding.
      - V00 to V03 (3 MACs each), then W'00 to W'03
      - X0c − conj(O30) X3c − conj(O20) X2c − conj(O10) X1c, then X0c x R0
      - X0c, W row 0
-   * - 148
+   * - 149
      - w_req
      - W output register
      - weight store
@@ -462,7 +464,7 @@ Shared resources
 
 Lane i starts on a grid of i × T, so each lane's use of a shared resource falls in a
 fixed slot modulo T. The channel read is slot 0. The four rsqrt requests (cycles 9,
-34, 59 and 84 after the start) and the weight write (cycle 148) fall in the slots
+34, 59 and 84 after the start) and the weight write (cycle 149) fall in the slots
 below, which are distinct for every accepted lane count. w_req + 1 ≤ LANES × T, so
 a lane is idle again at its next grid start.
 
@@ -476,15 +478,15 @@ a lane is idle again at its next grid start.
    * - 3
      - 54
      - 9, 34, 5, 30
-     - 40
+     - 41
    * - 4
      - 40
      - 9, 34, 19, 4
-     - 28
+     - 29
    * - 5
      - 32
      - 9, 2, 27, 20
-     - 20
+     - 21
 
 The hardware still arbitrates both shared resources (lowest lane index first), and
 a lost request stalls the lane and counts in STALLS. model/check_schedule.py checks

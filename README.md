@@ -61,7 +61,7 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. After the ECO's repair and route, -18.9 ps on 32 endpoints in the stage's own extracted report, not signed off | runs/11, runs/12 |
 | hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +24.3, +15.2, +3.9 ps after the ECO in the stage's own extracted reports | runs/11, runs/03, runs/12 |
 | aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
-| solve time, last beat to last weight | 20,400 cycles | 19,347 (workload), 20,115 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
+| solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,721 after synthesis of the new RTL (85,133 frozen) | runs/07, runs/03 |
