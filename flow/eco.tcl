@@ -132,9 +132,19 @@ proc unroute {names reason} {
     puts "$count nets lose their wires: $reason"
 }
 
-# Sign-off's DRC markers on this layout, rule and place in µm (runs/11).
-set drc_markers {
-    V1.S.2 186.68 197.47
+# Sign-off's DRC markers on this layout, where a sign-off run has already judged it: ECO_DRC_MARKERS names a file with
+# one marker a line, its rule and place in µm ("V1.S.2 186.68 197.47"). A clean run has none.
+set drc_markers {}
+if {[info exists ::env(ECO_DRC_MARKERS)]} {
+    set channel [open $::env(ECO_DRC_MARKERS)]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+            error "unparsed marker line in $::env(ECO_DRC_MARKERS): $line"
+        }
+        lappend drc_markers {*}$line
+    }
+    close $channel
 }
 proc pin_net {name} {
     if {![regexp {^(.*)/([^/]+)$} $name -> instance terminal] || [set inst [$::block findInst $instance]] eq "NULL"} {
@@ -148,8 +158,6 @@ proc pin_net {name} {
 }
 
 unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
-unroute [list [pin_net {weight_store/macro\[0\].sram.wdata\[62\]$_DFF_P_/SI}]] \
-    "a pin that lost its access points in the ECO route of runs/12"
 foreach {rule x y} $drc_markers {
     unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
 }
