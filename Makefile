@@ -18,7 +18,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 READ := flow/libraries.tcl
 TIMED := $(READ) flow/read_constraints.tcl flow/check_constraints.tcl $(CONSTRAINTS)
 
-.PHONY: synth netlist floorplan macros pins grid scan global-place place placed-timing aged-timing check-floorplan \
+.PHONY: synth netlist floorplan macros pins grid scan global-place place placed-timing aged-timing pin-density check-floorplan \
 	check-floorplan-faults ci clean
 
 # SYNTHESIS
@@ -54,6 +54,13 @@ placed-timing: $(BUILD)/8_placed.odb $(TIMED) flow/placed_timing.tcl
 
 aged-timing: $(BUILD)/8_placed.odb $(TIMED) scripts/aged_timing.tcl
 	DATABASE=$(BUILD)/8_placed.odb $(OPENROAD) scripts/aged_timing.tcl 2>&1 | tee $(LOGS)/aged_timing.log
+
+# Signal pins of standard cells in bins of 5 um, the densest listed with their units; PIN_DATABASE names another
+# database than the placed one.
+PIN_DATABASE ?= $(BUILD)/8_placed.odb
+pin-density:
+	mkdir -p $(REPORTS)
+	DATABASE=$(PIN_DATABASE) $(OPENROAD) scripts/pin_density.tcl 2>&1 | tee $(REPORTS)/pin_density.txt
 
 check-floorplan: $(BUILD)/8_placed.odb scripts/check_floorplan.tcl flow/clock_root.tcl
 	DATABASE=$(BUILD)/8_placed.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -16,6 +16,45 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# SCHEDULE ROMS
+# Each lane's schedule ROM, the combinational fan-in of its word and operand-select registers (about 560 cells), comes
+# out of global placement packed into about 5 x 8 um, twice the pin density of the lane around it, and the detailed
+# route of runs/14 spent its last rounds there. Two sites of padding on each side make the legalizer spread it.
+set rom_cells {}
+foreach inst [$block getInsts] {
+    if {![regexp {^lane\\\[\d\\\]\.solver/(word|operand_a_select)} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    set frontier {}
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getName] eq "D"} {
+            lappend frontier $term
+        }
+    }
+    while {[llength $frontier] > 0} {
+        set term [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        if {[set net [$term getNet]] eq "NULL"} continue
+        foreach driver [$net getITerms] {
+            set cell [$driver getInst]
+            if {![$driver isOutputSignal] || [[$cell getMaster] isSequential] || [dict exists $rom_cells [$cell getName]]} {
+                continue
+            }
+            dict set rom_cells [$cell getName] 1
+            foreach input [$cell getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend frontier $input
+                }
+            }
+        }
+    }
+}
+if {[dict size $rom_cells] < 1000} {
+    error "the schedule ROMs' cones hold [dict size $rom_cells] cells, fewer than expected"
+}
+set_placement_padding -instances [lmap name [dict keys $rom_cells] {sta::find_instance $name}] -left 2 -right 2
+puts "schedule ROMs: [dict size $rom_cells] cells padded by 2 sites on each side"
+
 # ELECTRICAL REPAIR
 # Every output gets a buffer at its pin first. Without it the repair leaves the long wires to the scan outputs
 # and the combiner pins over the slew limit.
