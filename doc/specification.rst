@@ -844,7 +844,10 @@ of the core.
   and output registers at the east end.
 * The sequencer and the rsqrt unit stand in fences at the west end of the band, the
   three lanes in fences of 54 x 118 µm from west to east in index order, 4 µm apart,
-  and the combiner's output registers in a fence at the east end. Each read capture
+  and the combiner's output registers in a fence at the east end. Each lane's
+  schedule ROM, the fan-in of its word and operand-select registers, is padded by two
+  sites on each side when it is first legalized, since global placement packs it into
+  about 5 x 8 µm and the detailed route of runs/14 did not converge there. Each read capture
   bank is fenced at the band end of its pair's channel, 14 µm deep, beside the
   macros' clock pins. Every bank gate then lies within about 50 µm of its registers.
   The fences shape global placement and are removed before repair, so that repair

@@ -16,17 +16,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DLL* DHL*}
 # channels of 4 um between the fences. A lane's weight write registers stay in its fence: their path through the
 # weight store's write mux has a whole cycle. Each region is {name pattern x1 y1 x2 y2}, and takes the cells whose
 # names match the pattern.
-# Lane fences of 54 um filled to 56% against the placer's target of 60%, so dense logic such as a lane's schedule
-# ROM stood at the target everywhere, and the detailed route of runs/14 spent its last rounds on two such clusters of
-# lane 1. The combiner's output registers fill 6% of a 54 um fence, so theirs is now 20 um wide and the lanes take
-# the rest: 65.3 um each, 46% full.
 set regions {
     sequencer      {^sequencer/}          36 168  64 208
     rsqrt          {^rsqrt/}              36  90  64 164
-    lane_0         {^lane\[0\]\.solver/}  68.00 90 133.33 208
-    lane_1         {^lane\[1\]\.solver/} 137.33 90 202.67 208
-    lane_2         {^lane\[2\]\.solver/} 206.67 90 272.00 208
-    combiner_out   {^weight_store/comb_(data|valid)} 276 90 295.92 208
+    lane_0         {^lane\[0\]\.solver/} 68  90 122 208
+    lane_1         {^lane\[1\]\.solver/} 126 90 180 208
+    lane_2         {^lane\[2\]\.solver/} 184 90 238 208
+    combiner_out   {^weight_store/comb_(data|valid)} 242 90 295.92 208
 }
 
 # The placer leaves a pair's capture registers at the die edge, beside the macros' read data pins, far from the
@@ -87,8 +83,7 @@ foreach {name pattern x1 y1 x2 y2} $regions {
 # GLOBAL PLACEMENT
 # scan_en is kept away from the placer's buffering and gets its own tree once the flops are placed.
 set_dont_touch [get_nets scan_en]
-# The target density of 50% keeps such clusters below what the fences' 60% allowed.
-global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets scan_en]
 
 # SCAN CHAINS
