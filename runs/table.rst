@@ -149,3 +149,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - -
      - -
+   * - :doc:`14_whole_run`
+     - global route; detailed route stopped unconverged in round 18
+     - 3
+     - 84,791 (synthesis)
+     - +2.8
+     - 0
+     - -5.2 (global route parasitics, before the ECO)
+     - 0
+     - 920 (router, round 17)
+     - -

@@ -19,10 +19,15 @@ from a clean checkout through synthesis, the geometric clock trunk, global and
 detailed routing to GDS (runs/11, commit 682df98), and sign-off judged that routed
 layout before the ECO stage: SIGNOFF FAIL on setup at SS (-28.4 ps), hold at FF
 (-2.4 ps on one endpoint), data transition, and one routing and one DRC marker. The
-ECO stage then ran on that layout (runs/12). Its repair brought SS leakage from 1.570
-to 0.861 mW, but after its route the stage's own reports still read -18.9 ps of setup
-at SS and one routing marker, and no layout with the ECO has been signed off, so
-runs/signoff.csv has no row yet.
+ECO stage then ran on that layout (runs/12); after its route the stage's own reports
+still read -18.9 ps of setup at SS, on lane 1's weight output registers, and one
+routing marker. The lanes now stage each weight for a cycle before those registers
+(commit a9e4411). A whole run of that RTL (runs/14) reached global route with setup
+met (+2.8 ps) and 99.6% of the trunk on M6 and M7, but its detailed route did not
+converge in 3 hours and was stopped. The placement change that it led to (each
+lane's schedule ROM padded, commit faa0728) has been judged at placement, and a
+route of it was only begun (runs/14). No layout of the present RTL has been
+routed to the end, so runs/signoff.csv has no row yet.
 Every miss stands in signoff/pending with its figure.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
@@ -46,32 +51,40 @@ path that missed setup in runs/04. The new RTL synthesizes to 84,721 cells with 
 clock gates. A lockstep simulation of the frozen RTL beside the new one, both from a
 zero start state, showed equal outputs in every cycle of the twelve testbench runs.
 
+A second change followed the ECO of runs/12, whose worst setup paths ran from lane
+1's writeback shifter and rounding to its weight output registers, 60 to 90 µm away
+beside the weight store's write mux. Each lane now registers the weight in a staging
+register and loads the output register from it a cycle later, so w_req comes in
+cycle 149 instead of 148 and the workload's solve time is 19,348 cycles instead of
+19,347 (commit a9e4411; 84,791 cells after synthesis in runs/14).
+
 ## Targets and results
 
 Figures name the run that made them; runs/ holds the records and the run table.
 runs/03 was made at commit 1eb4525, the ECO of runs/04 with the scripts of 146130c on
 that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's views,
 runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3, and
-runs/11 at commit 682df98, the ECO repair of runs/12 at dfdd07e on runs/11's layout, and
-runs/13 with the route stage of 500640d.
+runs/11 at commit 682df98, the ECO repair of runs/12 at dfdd07e on runs/11's layout,
+runs/13 with the route stage of 500640d, and runs/14 at a9e4411 through global route
+(its detailed route stopped).
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. After the ECO's repair and route, -18.9 ps on 32 endpoints in the stage's own extracted report, not signed off | runs/11, runs/12 |
+| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. After the ECO's repair and route, -18.9 ps on 32 endpoints in the stage's own extracted report, not signed off. With the W staging register, +2.8 ps at global route (not routed) | runs/11, runs/12, runs/14 |
 | hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +24.3, +15.2, +3.9 ps after the ECO in the stage's own extracted reports | runs/11, runs/03, runs/12 |
 | aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
-| instances | about 85,000 at three lanes (ceiling 100,000) | 84,721 after synthesis of the new RTL (85,133 frozen) | runs/07, runs/03 |
+| instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register; 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/11 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
 | SLVT share | 28% | 13.9% of 98,299 cells on the routed layout; 4.7% of 98,359 after the ECO's Vt recovery (session count) | runs/11 (`make vt-share`), runs/12 |
 | data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO); after the ECO 3 pins at SS and none at TT and FF in the stage's own extracted reports | runs/11, runs/12 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL | runs/11, runs/03 (`make clock-report`) |
+| insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL; 427.5 and 106.7 ps at the tree stage of runs/14 (placement parasitics) | runs/11, runs/03, runs/14 (`make clock-report`) |
 | clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route), 83.6% after the ECO; 98.5% at global route with the trunk cells locked, detailed route not yet run; 39.9% on the frozen RTL | runs/11, runs/12, runs/13, runs/03 (`make trunk-share`) |
+| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route), 83.6% after the ECO; 98.5% at global route with the trunk cells locked (runs/13), 99.6% of 13,094.6 µm at global route of runs/14, neither detail-routed to the end; 39.9% on the frozen RTL | runs/11, runs/12, runs/13, runs/14, runs/03 (`make trunk-share`) |
 | idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% on the ECO's routed layout with Vt recovery (not signed off); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
 | static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
 | scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
@@ -108,8 +121,8 @@ Open:
   register pins within their limits (runs/11);
 - the trunk share: 85.2% on runs/11's routed layout. The repair at global route had
   moved trunk cells and rerouted their nets on M4 and M5; with those cells locked the
-  global route reads 98.5% (runs/13), but no layout of that route stage has been
-  detail-routed yet;
+  global route reads 98.5% (runs/13) and 99.6% in runs/14, but no layout of that
+  route stage has been detail-routed to the end;
 - the ECO on runs/11's layout (runs/12): its repair met setup (+8.8 ps at SS), hold
   and data transition at every corner in its own sessions, and its Vt recovery cut
   SS leakage from 1.570 to 0.861 mW. Its route cost 27.7 ps of setup (-18.9 ps on
@@ -117,7 +130,17 @@ Open:
   far from their logic), left 3 pins over the transition limit at SS, and ended,
   after a second pass, with the M3 spacing at weight_store/macro[9] that runs/11 had
   left. There was no time left for the final views and sign-off, so the signed-off
-  figures are still those of runs/11 before the ECO;
+  figures are still those of runs/11 before the ECO. The lanes' W staging register
+  (commit a9e4411) removes those write-data paths from the critical set (+2.8 ps at
+  global route in runs/14);
+- the detailed route: runs/14's route of the present RTL did not converge (191
+  violations after round 16, 920 after round 17, about 13 minutes a round on one or
+  two threads) and was stopped after 3 hours. Its last markers sat on lane 1's
+  schedule ROM, packed by the placer into about 5 x 8 µm, and on one select fan-out.
+  With the ROMs padded (commit faa0728) the densest 5 µm bin falls from 868 to 741
+  signal pins and the ROMs' bins to 649 or less; a route of that placement was only
+  begun (runs/14). Wider lane fences were tried too and taken back, since they moved
+  the clock sinks' middle away from the clock ports' channel;
 - runs/signoff.csv has no recorded run;
 - idle power at SS: 18.0% on runs/11's routed layout, 14.8% on the ECO's routed
   layout with its Vt recovery (runs/12), which has not yet reached sign-off;
@@ -172,11 +195,13 @@ ratio of the final layout into build/reports. `make signoff SIGNOFF_FLAGS=--reco
 also writes the sign-off figures to runs/signoff.csv. On 8 threads, synthesis to the routed
 layout took about three hours in runs/11 (two and a half in the detailed route), the
 ECO's repair about one hour and its route over one and a half in runs/12, and
-sign-off about one hour on 14 threads. Each stage saves a database, and `make cts`,
+sign-off about one hour on 14 threads. runs/14's detailed route ran 3 hours on 12
+threads without converging, most of it in rounds that used one or two threads. Each stage saves a database, and `make cts`,
 `make route`, `make eco`, `make final` and `make gds` restart from the stage before.
 `make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
 routes from its repaired database, `ECO_POWER=0` leaves out its Vt recovery, and
-`make hold-buffers` counts the hold buffers of a database by class.
+`make hold-buffers` counts the hold buffers of a database by class, and `make
+pin-density` lists the densest 5 µm bins of signal pins of the placed database.
 
 ## Test command
 
