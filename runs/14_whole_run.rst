@@ -3,16 +3,15 @@ Whole run with the W staging register and the trunk lock
 
 This run takes the RTL with the lanes' W staging register (commit a9e4411) and the
 route stage with the trunk cells locked through the repair at global route (runs/13)
-from a clean checkout with an empty build folder through every stage. It was started
+from a clean checkout with an empty build folder towards sign-off. It was started
 as ``make signoff THREADS=4 BACKEND_THREADS=12`` at a9e4411. Its inputs through the
 detailed route are those of commit be3495a too, which changes only documents and the
 ECO stage (no marker places of runs/11 in flow/eco.tcl). The first ``make`` was
 stopped while the detailed route ran, with the route left running, since it had been
-started without ``--record``. Once the route had written its database, ``make backend
-THREADS=4 BACKEND_THREADS=12`` at be3495a went on from it (ECO, final views, GDS,
-picture), and the four parts of ``make signoff-only`` then ran side by side rather than
-one after another, for time: ``signoff run signoff/mmse_solver.toml -j 10 --record``,
-``make own-checks own-faults``, and ``make views views-check views-faults``.
+started without ``--record``: the plan was to go on from the routed database with
+``make backend`` and then the parts of ``make signoff-only`` side by side, with
+``--record``. The route did not converge and was stopped too (below), so none of that
+ran.
 
 Stages
 ------
@@ -114,12 +113,14 @@ of 5 µm, new with this run) on the global route database:
       130.0  200.0    851  lane[1].solver 212, top 1
       190.0  105.0    795  lane[2].solver 192
 
-runs/11's global route database has the same bin at 850 pins. The placer's log gives
-the cause: each lane's fence of 54 x 118 µm holds 3,571 µm² of cells with their
-padding, 56% of its area, against a target density of 60%, while the unfenced rest of
-the band stands at 11% and the combiner's output fence at 6%. A lane's densest logic
-can therefore reach the target anywhere in its fence, and the one cluster at a
-channel mouth shares its tracks with the channel's nets.
+runs/11's global route database has the same bin at 850 pins. The placer's log shows
+each lane's fence of 54 x 118 µm holding 3,571 µm² of cells with their padding, 56%
+of its area, against a target density of 60%, while the unfenced rest of the band
+stands at 11% and the combiner's output fence at 6%. That was the first suspect, but
+fences 46% full with a target of 50% left the ROMs as packed (below): the ROM, about
+560 cells that all hang on eight position bits and feed 35 registers, is packed by
+the placer beyond its target wherever it stands, and the one ROM at a channel mouth
+shares its tracks with the channel's nets.
 
 Two placements were tried at global route on this run's netlist before a change was
 made (each from 6_scan.odb, 4 threads):
