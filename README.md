@@ -11,7 +11,7 @@ derate.
 
 ![Routed layout of runs/11: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/11_layout.png)
 
-The picture is the detailed-routed layout of the new RTL (runs/11), drawn by `make
+The picture is the detailed-routed layout of runs/11, before the W staging register, drawn by `make
 layout-picture` from its final database.
 
 The block is **not signed off**. The RTL with one clock-gate level (below) was taken
