@@ -224,6 +224,18 @@ record was made, and stopped with it:
    * - 0
      - 50,547
      - 49,518
+   * - 1
+     - 14,076
+     - 13,037
+   * - 2
+     - 12,351
+     - 11,514
+
+The first three rounds took 11.4, 13.7 and 10.6 minutes on 12 threads, the first
+beside the test command. These rounds are spread over the whole die and say little
+about the ROM windows, where runs/14's late rounds were spent; the route was stopped
+after round 2 for the end of the session, so whether the padding lets it converge is
+not known.
 
 Not run
 -------
