@@ -159,3 +159,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 920 (router, round 17)
      - -
+   * - :doc:`15_routed_layout`
+     - GDS and sign-off of the routed layout, ECO repaired but not routed
+     - 3
+     - 84,791 (synthesis)
+     - -6.4
+     - -7.1
+     - +21.5 (SS), +4.1 (FF)
+     - 0
+     - 1
+     - 12,802
