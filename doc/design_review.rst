@@ -27,8 +27,9 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        minimum reset length counts the gate latch's low phase.
      - +test=reset_core (reset with every unit idle, then every status register
        read and comb_valid watched), +test=reset_both with
-       +verilator+rand+reset+2 (random start state). The
-       four-state (Icarus) run of the netlist has not been made yet.
+       +verilator+rand+reset+2 (random start state). The four-state (Icarus)
+       reset run passed on the RTL and on the routed netlist of runs/11 (make
+       reset-xcheck).
    * - R2
      - A core reset in mid-frame (beat 602) or a short frame leaves tone 150 with
        two of its four beats. The solve waits for it, the next frame's beat for
@@ -214,8 +215,8 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        The final layout's trunk share is read by make trunk-share: 85.2% on the
        routed layout of runs/11. There the repair at global route had moved trunk
        cells, and its incremental route put 21 trunk nets on M4 and M5. With
-       those cells locked, the global route reads 98.5% (runs/13); the detailed
-       route of that stage has not run.
+       those cells locked, the global route reads 98.5% (runs/13), and the routed
+       layout of runs/15 reads 92.0% of 12,279.7 µm on 367 nets, a pass.
    * - C4
      - A register written with its reset first and its enable second maps to a flop
        with reset over enable. Gated on its enable alone, it takes the reset only
@@ -244,9 +245,9 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
      - Idle power is measured at TT and SS, the 60 ps bar at TT is named, gates are
        LVT and sized for their load, and axi_clk is balanced by tap and wire.
      - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
-       18.5%; runs/11 routed: 10.3% and 18.0%, not met at SS, idle-power in
-       signoff/pending). With the ECO's Vt recovery, the ECO's routed layout of
-       runs/12 reads 10.0% and 14.8%. make clock-report
+       18.5%; runs/11 routed: 10.3% and 18.0%; runs/15 routed: 10.8% and 19.0%,
+       not met at SS, idle-power in signoff/pending). With the ECO's Vt recovery,
+       the ECO's routed layout of runs/12 reads 10.0% and 14.8%. make clock-report
        now runs TT in both modes with the 60 ps bar at register and macro clock
        pins. The stock-based tree of runs/03 made every gate an LVT ICGx2, and
        the geometric trunk (flow/cts_tree.tcl) sizes each LVT gate for its load.

@@ -847,7 +847,8 @@ of the core.
   and the combiner's output registers in a fence at the east end. Each lane's
   schedule ROM, the fan-in of its word and operand-select registers, is padded by two
   sites on each side when it is first legalized, since global placement packs it into
-  about 5 x 8 µm and the detailed route of runs/14 did not converge there. Each read capture
+  about 5 x 8 µm and the detailed route of runs/14 did not converge there. With the
+  padding the route of runs/15 converged, its last marker elsewhere. Each read capture
   bank is fenced at the band end of its pair's channel, 14 µm deep, beside the
   macros' clock pins. Every bank gate then lies within about 50 µm of its registers.
   The fences shape global placement and are removed before repair, so that repair

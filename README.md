@@ -9,25 +9,25 @@ swaps at the symbol strobe. It is one flat block on ASAP7, 850 MHz core clock an
 425 MHz AXI4-Lite clock, closed at SS (0.63 V, 100 C) with 5% OCV and a 6% aging
 derate.
 
-![Routed layout of runs/11: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/11_layout.png)
+![Routed layout of runs/15: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/15_layout.png)
 
-The picture is the detailed-routed layout of runs/11, before the W staging register, drawn by `make
-layout-picture` from its final database.
+The picture is the detailed-routed layout of runs/15, before the ECO stage, drawn by
+`make layout-picture` from its final database.
 
-The block is **not signed off**. The RTL with one clock-gate level (below) was taken
-from a clean checkout through synthesis, the geometric clock trunk, global and
-detailed routing to GDS (runs/11, commit 682df98), and sign-off judged that routed
-layout before the ECO stage: SIGNOFF FAIL on setup at SS (-28.4 ps), hold at FF
-(-2.4 ps on one endpoint), data transition, and one routing and one DRC marker. The
-ECO stage then ran on that layout (runs/12); after its route the stage's own reports
-still read -18.9 ps of setup at SS, on lane 1's weight output registers, and one
-routing marker. The lanes now stage each weight for a cycle before those registers
-(commit a9e4411). A whole run of that RTL (runs/14) reached global route with setup
-met (+2.8 ps) and 99.6% of the trunk on M6 and M7, but its detailed route did not
-converge in 3 hours and was stopped. The placement change that it led to (each
-lane's schedule ROM padded, commit faa0728) has been judged at placement, and a
-route of it was only begun (runs/14). No layout of the present RTL has been
-routed to the end, so runs/signoff.csv has no row yet.
+The block is **not signed off**. The present RTL (the lanes' W staging register,
+commit a9e4411) with each lane's schedule ROM padded in placement (commit faa0728)
+was routed to the end in runs/15: its detailed route converged to one marker in 30
+rounds. Sign-off judged that routed layout before the ECO stage, with `--record`
+(runs/signoff.csv): SIGNOFF FAIL on setup at SS (-6.4 ps on 2 endpoints), data
+transition at SS (46 pins over 150 ps) and the one routing marker, an M3 spacing at
+the corner of weight_store/macro[9] where runs/11's route left its marker too. Hold
+meets at every corner, and DRC, LVS, clocks, IR drop and the rest pass. The ECO's
+repair on that layout met setup (+10.4 ps), hold and transition at every corner in
+its own sessions and cut SS leakage from 1.668 to 0.744 mW, but its route had not
+ended, so no layout after the ECO has been signed off. Of the own checks, the
+insertion delay and skew at SS (394.6 and 108.1 ps), the aged timing (-6.4 ps) and
+the idle ratio at SS (19.0% without the ECO's Vt recovery) fail, and the trunk share
+(92.0%) now passes.
 Every miss stands in signoff/pending with its figure.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
@@ -65,32 +65,33 @@ runs/03 was made at commit 1eb4525, the ECO of runs/04 with the scripts of 14613
 that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's views,
 runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3, and
 runs/11 at commit 682df98, the ECO repair of runs/12 at dfdd07e on runs/11's layout,
-runs/13 with the route stage of 500640d, and runs/14 at a9e4411 through global route
-(its detailed route stopped).
+runs/13 with the route stage of 500640d, runs/14 at a9e4411 through global route
+(its detailed route stopped), and runs/15 with the placement of faa0728 and the route,
+final-view and sign-off scripts of 53b07bc, which equal faa0728's.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -28.4 ps, 49 of 24,575 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. After the ECO's repair and route, -18.9 ps on 32 endpoints in the stage's own extracted report, not signed off. With the W staging register, +2.8 ps at global route (not routed) | runs/11, runs/12, runs/14 |
-| hold at SS, TT, FF | 0 ps | +23.7 ps, +11.9 ps, -2.4 ps on 1 endpoint (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +24.3, +15.2, +3.9 ps after the ECO in the stage's own extracted reports | runs/11, runs/03, runs/12 |
-| aged timing, one late cell derate of 1.113 set last | no violation | -28.4 ps (TNS -406.7 ps) on the routed layout before the ECO | runs/11 (`make aged-final`) |
+| setup at SS with OCV and aging | 0 ps | -6.4 ps on 2 of 24,806 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. +10.4 ps after the ECO's repair in its own sessions, not routed | runs/15 |
+| hold at SS, TT, FF | 0 ps | +21.5 ps, +14.0 ps, +4.1 ps (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +22.2, +14.2, +5.5 ps after the ECO's repair in its own sessions | runs/15, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | -6.4 ps (TNS -7.1 ps) on the routed layout before the ECO | runs/15 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register; 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
-| utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/11 |
+| utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/15 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 13.9% of 98,299 cells on the routed layout; 4.7% of 98,359 after the ECO's Vt recovery (session count) | runs/11 (`make vt-share`), runs/12 |
-| data transition | 150 ps | 98 pins over at SS, 23 at TT, 22 at FF, worst 201.9 ps (routed layout before the ECO); after the ECO 3 pins at SS and none at TT and FF in the stage's own extracted reports | runs/11, runs/12 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 427.3 ps, 142.9 ps on the routed layout of the new RTL (319.5 and 105.2 ps at TT, 273.7 and 90.2 ps at FF); 576.8 ps, 115.6 ps on the frozen RTL; 427.5 and 106.7 ps at the tree stage of runs/14 (placement parasitics) | runs/11, runs/03, runs/14 (`make clock-report`) |
-| clock transition | 70 ps (60 ps at register pins at TT) | 55.2 ps at SS, 55.4 ps at FF, 52.0 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/11, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 85.2% of 12,669.8 µm on 368 nets routed (91.4% at global route), 83.6% after the ECO; 98.5% at global route with the trunk cells locked (runs/13), 99.6% of 13,094.6 µm at global route of runs/14, neither detail-routed to the end; 39.9% on the frozen RTL | runs/11, runs/12, runs/13, runs/14, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.3% at TT, 18.0% at SS on the routed layout of the new RTL; 10.0% and 14.8% on the ECO's routed layout with Vt recovery (not signed off); 7.1% at TT on the frozen RTL | runs/11, runs/12, runs/03 (`make idle-power`) |
-| static IR drop | 2% per rail | 0.42% (2.9 mV) with ideal supplies at the M9 pins | runs/11 |
-| scan shift through every chain | 16 chains | pass on the routed netlist, 10,531 flops | runs/11 (`make scan-shift`) |
-| control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/11 (`make reset-xcheck`) |
-| no gated flop with its reset outside the gate | none | pass on the synthesized and routed netlists of the new RTL | runs/11 (`make gate-reset`) |
-| DRC, LVS, antennas | clean | 1 marker (V1.S.2), LVS traced clean, router's antenna check 0 (routed layout before the ECO) | runs/11 |
+| SLVT share | 28% | 15.8% of 97,916 cells on the routed layout; 2.9% of 97,942 after the ECO's Vt recovery (session count) | runs/15 (`make vt-share`) |
+| data transition | 150 ps | 46 pins over at SS, none at TT and FF, worst 182.4 ps at the buffer of comb_data[23] (sign-off, routed layout before the ECO); none after the ECO's repair in its own session | runs/15 |
+| insertion delay, skew at SS | 350 ps, 80 ps | 394.6 ps, 108.1 ps on the routed layout (294.8 and 79.5 ps at TT, 252.5 and 68.1 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/15, runs/11, runs/03 (`make clock-report`) |
+| clock transition | 70 ps (60 ps at register pins at TT) | 64.0 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/15, runs/03 |
+| clock nets on M6 and M7 | 90% of length | 92.0% of 12,279.7 µm on 367 nets on the routed layout; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/15, runs/11, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.8% at TT, 19.0% at SS on the routed layout, without the ECO's Vt recovery; 10.0% and 14.8% on runs/12's ECO layout with it (not signed off); 7.1% at TT on the frozen RTL | runs/15, runs/12, runs/03 (`make idle-power`) |
+| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins | runs/15 |
+| scan shift through every chain | 16 chains | pass on the routed netlist, 10,645 flops | runs/15 (`make scan-shift`) |
+| control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/15 (`make reset-xcheck`) |
+| no gated flop with its reset outside the gate | none | pass on the synthesized and routed netlists | runs/15 (`make gate-reset`) |
+| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, 1 routing marker (M3 spacing at weight_store/macro[9]), router's antenna check 0 (routed layout before the ECO) | runs/15 |
 
 ## Aging
 
@@ -108,42 +109,29 @@ gate level, the testbench (twelve runs, all passing, with mutants and coverage i
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
 long-life grade, a flow that builds the GDS from a clean checkout with `make
 signoff`, the hand-off views with their read-back (runs/06) and the reports. On the
-new RTL's routed layout (runs/11) sign-off passed for size, function, coverage,
-mutants, gate-level simulation, equivalence and the RTL match, LVS, crossings,
-parasitics, corners, placement, power, constraints, the grid, macros and static IR
-drop. Its clocks check failed only on a stale pending row, which is now removed.
+present RTL's routed layout (runs/15) sign-off passed for size, structure, function,
+coverage, mutants, gate-level simulation, equivalence and the RTL match, hold at
+every corner, LVS, DRC, crossings, clocks, exceptions, constraints, parasitics,
+corners, placement, power, the grid, macros and static IR drop, and the trunk share
+met its 90%.
 
 Open:
 
-- the clock tree's insertion and skew: three trees, each recorded in runs/, missed
-  350 and 80 ps; the geometric trunk, now the flow's only tree, reads 427.3 ps and
-  142.9 ps at SS on the routed layout of the new RTL, with its clock transition and
-  register pins within their limits (runs/11);
-- the trunk share: 85.2% on runs/11's routed layout. The repair at global route had
-  moved trunk cells and rerouted their nets on M4 and M5; with those cells locked the
-  global route reads 98.5% (runs/13) and 99.6% in runs/14, but no layout of that
-  route stage has been detail-routed to the end;
-- the ECO on runs/11's layout (runs/12): its repair met setup (+8.8 ps at SS), hold
-  and data transition at every corner in its own sessions, and its Vt recovery cut
-  SS leakage from 1.570 to 0.861 mW. Its route cost 27.7 ps of setup (-18.9 ps on
-  32 endpoints at SS in the stage's extracted report, lane 1's write-data registers
-  far from their logic), left 3 pins over the transition limit at SS, and ended,
-  after a second pass, with the M3 spacing at weight_store/macro[9] that runs/11 had
-  left. There was no time left for the final views and sign-off, so the signed-off
-  figures are still those of runs/11 before the ECO. The lanes' W staging register
-  (commit a9e4411) removes those write-data paths from the critical set (+2.8 ps at
-  global route in runs/14);
-- the detailed route: runs/14's route of the present RTL did not converge (191
-  violations after round 16, 920 after round 17, about 13 minutes a round on one or
-  two threads) and was stopped after 3 hours. Its last markers sat on lane 1's
-  schedule ROM, packed by the placer into about 5 x 8 µm, and on one select fan-out.
-  With the ROMs padded (commit faa0728) the densest 5 µm bin falls from 868 to 741
-  signal pins and the ROMs' bins to 649 or less; a route of that placement was only
-  begun (runs/14). Wider lane fences were tried too and taken back, since they moved
-  the clock sinks' middle away from the clock ports' channel;
-- runs/signoff.csv has no recorded run;
-- idle power at SS: 18.0% on runs/11's routed layout, 14.8% on the ECO's routed
-  layout with its Vt recovery (runs/12), which has not yet reached sign-off;
+- the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
+  missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 394.6
+  ps and 108.1 ps at SS on the routed layout of runs/15 and meets at TT and FF, with
+  its clock transition and register pins within their limits;
+- setup at SS (-6.4 ps on 2 endpoints), data transition at SS (46 pins) and the
+  routing marker at weight_store/macro[9] on runs/15's routed layout. The ECO's
+  repair on it met setup, hold and transition in its own sessions (runs/15); its
+  route had not ended when the run was recorded, and the marker's corner has now
+  held the last marker of four routes (runs/11, runs/12, runs/15);
+- the detailed route took 3 h 35 min in runs/15, over an hour of it in single-thread
+  rounds on one strip of lane 1 where ten bank gates and fifteen leaf buffers stand
+  within 5 x 9 µm. Spreading the tree's cells was judged at global route only
+  (runs/15);
+- idle power at SS: 19.0% on runs/15's routed layout without the ECO's Vt recovery,
+  14.8% on runs/12's ECO layout with it, which did not reach sign-off;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
   of them, activity terms held on, are caught by `make gate-enables`;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
@@ -195,8 +183,9 @@ ratio of the final layout into build/reports. `make signoff SIGNOFF_FLAGS=--reco
 also writes the sign-off figures to runs/signoff.csv. On 8 threads, synthesis to the routed
 layout took about three hours in runs/11 (two and a half in the detailed route), the
 ECO's repair about one hour and its route over one and a half in runs/12, and
-sign-off about one hour on 14 threads. runs/14's detailed route ran 3 hours on 12
-threads without converging, most of it in rounds that used one or two threads. Each stage saves a database, and `make cts`,
+sign-off about one hour on 14 threads (70 minutes on 9 in runs/15). runs/15's
+detailed route took 3 h 35 min on 12 threads, over an hour of it in rounds that used
+one thread. Each stage saves a database, and `make cts`,
 `make route`, `make eco`, `make final` and `make gds` restart from the stage before.
 `make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
 routes from its repaired database, `ECO_POWER=0` leaves out its Vt recovery, and
