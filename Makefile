@@ -13,6 +13,20 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(CURDIR)/$(BUILD)/orfs NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
+# CONTENT STAMPS
+# A stage is made again when the content of a script, constraint or RTL file that it reads changes, not its date: a
+# fresh checkout gives every file a new date, and a build folder kept from an earlier checkout of the same files then
+# resumes where it stopped. Each source file has a stamp under build/stamps that holds its checksum and is rewritten
+# only when the checksum changes; rules name the stamps (content) in place of the files. Build files pass unchanged.
+# A file removed from a list does not remake the stage.
+STAMPS := build/stamps
+content = $(foreach file,$(1),$(if $(filter build/%,$(file)),$(file),$(STAMPS)/$(file)))
+.PHONY: FORCE
+$(STAMPS)/%: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "content of $< is new"; fi
+
 RTL := $(wildcard rtl/*.sv)
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc grade/long_life.tcl
 READ := flow/libraries.tcl
@@ -23,7 +37,7 @@ TIMED := $(READ) flow/read_constraints.tcl flow/check_constraints.tcl $(CONSTRAI
 
 # SYNTHESIS
 synth: $(BUILD)/1_synth.v
-$(BUILD)/1_synth.v: $(RTL) flow/config.mk flow/synth.tcl
+$(BUILD)/1_synth.v: $(call content,$(RTL) flow/config.mk flow/synth.tcl)
 	rm -rf $(BUILD)/orfs
 	mkdir -p $(LOGS) $(REPORTS)
 	$(ORFS) $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v
@@ -34,7 +48,7 @@ $(BUILD)/1_synth.v: $(RTL) flow/config.mk flow/synth.tcl
 # OPENROAD STAGES
 define stage
 $(1): $(BUILD)/$(2).odb
-$(BUILD)/$(2).odb: $(3) flow/$(4).tcl
+$(BUILD)/$(2).odb: $(call content,$(3) flow/$(4).tcl)
 	mkdir -p $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/$(4).tcl 2>&1 | tee $(LOGS)/$(2).log
 endef

@@ -10,7 +10,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # flow/cts_tree.tcl builds a geometric trunk to fixed taps, with one gate and leaf buffers below each tap, in place
 # of clock_tree_synthesis, and ends in flow/cts_repair.tcl.
 cts: $(BUILD)/9_cts.odb
-$(BUILD)/9_cts.odb: $(BUILD)/8_placed.odb flow/cts_tree.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(BACKEND_READ)
+$(BUILD)/9_cts.odb: $(call content,$(BUILD)/8_placed.odb flow/cts_tree.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/cts_tree.tcl 2>&1 | tee $(LOGS)/9_cts.log
 
@@ -22,7 +22,7 @@ global-route:
 
 # ROUTING
 route: $(BUILD)/10_route.odb
-$(BUILD)/10_route.odb: $(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ)
+$(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
@@ -30,10 +30,10 @@ $(BUILD)/10_route.odb: $(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ)
 # Slew, setup and hold repair on the extracted routed layout, one corner to a session, then an incremental route of
 # the changed nets. ECO_REPAIR_ONLY=1 stops after writing 11_repaired.odb, and ECO_ROUTE_ONLY=1 reruns the routing
 # from it. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
-ECO_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
 	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
 eco: $(BUILD)/11_eco.odb
-$(BUILD)/11_eco.odb: $(BUILD)/10_route.odb $(ECO_SCRIPTS) $(TIMED)
+$(BUILD)/11_eco.odb: $(call content,$(BUILD)/10_route.odb $(ECO_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
@@ -47,7 +47,7 @@ hold-buffers:
 
 # FINAL VIEWS
 final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v
-$(RESULTS)/6_final.odb: $(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_READ)
+$(RESULTS)/6_final.odb: $(call content,$(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
@@ -79,7 +79,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/klayout.lyt
 # OpenROAD lists the cells by unit, the macros and the routed clock trunk of the final database, and KLayout draws
 # them. KLayout runs with a Qt application on the offscreen platform, since its text is written by Qt.
 layout-picture: $(REPORTS)/layout.png
-$(REPORTS)/layout.png: $(RESULTS)/6_final.odb flow/backend_picture_shapes.py flow/backend_picture.py
+$(REPORTS)/layout.png: $(call content,$(RESULTS)/6_final.odb flow/backend_picture_shapes.py flow/backend_picture.py)
 	mkdir -p $(LOGS) $(REPORTS)
 	DATABASE=$< SHAPES=$(BUILD)/layout_shapes.txt openroad -python -no_init -threads 1 -exit \
 		flow/backend_picture_shapes.py 2>&1 | tee $(LOGS)/layout_picture.log

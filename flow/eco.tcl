@@ -158,6 +158,8 @@ proc pin_net {name} {
 }
 
 unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
+source flow/macro_edges.tcl
+unroute [nets_in_strips $block [macro_edge_blockages $block]] "wires inside the macro edge blockages"
 foreach {rule x y} $drc_markers {
     unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
 }

@@ -43,7 +43,7 @@ views-gds:
 # write_timing_model counts an input's driving cell into every arc, and an input's load into the pin's capacitance.
 # The models are written from a copy of the constraints without both, and the grade comes along.
 MODEL_CONSTRAINTS := $(VIEWS)/work/model_constraints
-$(MODEL_CONSTRAINTS)/constraints/func.sdc: $(wildcard constraints/*.sdc) grade/long_life.tcl
+$(MODEL_CONSTRAINTS)/constraints/func.sdc: $(call content,$(wildcard constraints/*.sdc) grade/long_life.tcl)
 	rm -rf $(MODEL_CONSTRAINTS)
 	mkdir -p $(MODEL_CONSTRAINTS)/constraints $(MODEL_CONSTRAINTS)/grade
 	for file in constraints/*.sdc; do \

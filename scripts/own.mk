@@ -86,7 +86,7 @@ aged-final:
 # an hour. The idle power case judges the last idle-power run again against a limit below its figure.
 OWN_STOCK := build/own/faults/clock_stock_route.odb
 
-$(OWN_STOCK): $(OWN_PLACED) tests/cases/clock_stock_route.tcl
+$(OWN_STOCK): $(call content,$(OWN_PLACED) tests/cases/clock_stock_route.tcl)
 	mkdir -p $(dir $@)
 	DATABASE=$(OWN_PLACED) OUTPUT=$@ $(OWN_OPENROAD) tests/cases/clock_stock_route.tcl > $(basename $@).log 2>&1
 
