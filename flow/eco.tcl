@@ -63,153 +63,29 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
     }
 }
 
-read_db $build/11_repaired.odb
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_routing_layers -signal M2-M7 -clock M6-M7
-
-# MARKERS
-# Nets at a marker that the router left, or that sign-off's DRC deck found on a rule that the router does not know,
-# lose their wires and are routed again with the changed nets. Clock nets keep theirs, since they hold the trunk rule.
-proc router_marker_nets {report} {
-    set names {}
-    if {![file exists $report]} {
-        return $names
-    }
-    set channel [open $report]
-    foreach line [split [read $channel] \n] {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-                lappend names $name
-            }
-        }
-    }
+# ECO ROUTE
+# flow/eco_route.tcl routes in a session of its own. The router can stop on a pin that has lost its access points, on
+# a net that the ECO did not touch (DRT-1231, a scan input of a weight-store flop on runs/11's layout, in round 2), and
+# a retry in the same session starts from a damaged database. The session is then started again from
+# 11_repaired.odb with the nets of every pin so reported unrouted first, at most six times. ECO_ROUTE_PINS may name
+# such pins, separated by spaces, from an earlier run of the stage on the same repaired database.
+# Pin names hold backslashes, so the names are split on spaces, never read as a Tcl list.
+set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] : {}}]
+for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {session route_$attempt flow/eco_route.tcl ECO_ROUTE_PINS=[join $pins " "]} error]
+    if {!$failed} break
+    set channel [open $build/logs/11_route_$attempt.log]
+    set log [read $channel]
     close $channel
-    return [lsort -unique $names]
-}
-
-proc nets_near {x y radius} {
-    set x [expr {round($x * $::dbu)}]
-    set y [expr {round($y * $::dbu)}]
-    set radius [expr {round($radius * $::dbu)}]
-    set found {}
-    foreach net [$::block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        set path [odb::dbWirePath]
-        set shape [odb::dbWirePathShape]
-        set near 0
-        while {!$near && [$paths getNextPath $path]} {
-            while {[$paths getNextShape $shape]} {
-                set box [$shape cget -shape]
-                if {[$box xMin] - $radius <= $x && [$box xMax] + $radius >= $x && [$box yMin] - $radius <= $y
-                        && [$box yMax] + $radius >= $y} {
-                    set near 1
-                    break
-                }
-            }
-        }
-        if {$near} {
-            lappend found [$net getName]
-        }
+    set new [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {[llength $new] == 0 || $attempt == 6} {
+        error "ECO route session $attempt failed: $error"
     }
-    return $found
-}
-
-proc unroute {names reason} {
-    set count 0
-    foreach name $names {
-        set net [$::block findNet $name]
-        if {$net eq "NULL"} {
-            error "no net $name, named by $reason"
-        }
-        if {[$net getSigType] eq "CLOCK" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr count
+    foreach {- name} $new {
+        lappend pins $name
     }
-    puts "$count nets lose their wires: $reason"
+    puts "ECO route session $attempt stopped on pins without access points; next session unroutes [llength $pins] pins' nets"
 }
-
-# Sign-off's DRC markers on this layout, where a sign-off run has already judged it: ECO_DRC_MARKERS names a file with
-# one marker a line, its rule and place in µm ("V1.S.2 186.68 197.47"). A clean run has none.
-set drc_markers {}
-if {[info exists ::env(ECO_DRC_MARKERS)]} {
-    set channel [open $::env(ECO_DRC_MARKERS)]
-    foreach line [split [read $channel] \n] {
-        if {[string trim $line] eq ""} continue
-        if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
-            error "unparsed marker line in $::env(ECO_DRC_MARKERS): $line"
-        }
-        lappend drc_markers {*}$line
-    }
-    close $channel
-}
-proc pin_net {name} {
-    if {![regexp {^(.*)/([^/]+)$} $name -> instance terminal] || [set inst [$::block findInst $instance]] eq "NULL"} {
-        error "no instance for the pin $name"
-    }
-    set pin [$inst findITerm $terminal]
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
-        error "no net on the pin $name"
-    }
-    return [[$pin getNet] getName]
-}
-
-unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
-source flow/macro_edges.tcl
-unroute [nets_in_strips $block [macro_edge_blockages $block]] "wires inside the macro edge blockages"
-foreach {rule x y} $drc_markers {
-    unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
-}
-
-# DETAILED ROUTE
-# The command is quoted, not braced, so that the report path is substituted before tee runs it. Where markers are
-# left, their nets are routed again once, as above. What is then left stays for sign-off's routing check to judge.
-# The router can stop on a pin that has lost its access points, on a net that the ECO did not touch (DRT-1231, a
-# scan input of a weight-store flop on runs/11's layout, in round 2). That net loses its wires and the route starts
-# again, at most three times.
-proc route {report} {
-    for {set attempt 1} {1} {incr attempt} {
-        set failed [catch {
-            tee -variable messages "
-                detailed_route -output_drc $report -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
-            "
-        } error]
-        if {!$failed} break
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $messages]
-        if {[llength $pins] == 0 || $attempt == 3} {
-            error $error
-        }
-        unroute [lmap {- name} $pins {pin_net $name}] "pins without access points, attempt $attempt"
-    }
-    set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)} $messages] end]
-    if {$violations eq ""} {
-        error "no violation count in the router's report"
-    }
-    puts "detailed route leaves $violations violations"
-    return $violations
-}
-set violations [route $build/reports/11_route_drc.rpt]
-if {$violations > 0} {
-    unroute [router_marker_nets $build/reports/11_route_drc.rpt] "markers of the ECO route"
-    set violations [route $build/reports/11_route_drc_again.rpt]
-}
-if {$violations > 0} {
-    puts "detailed route leaves $violations violations after a second pass, see $build/reports/11_route_drc_again.rpt"
-}
-
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-tee -quiet -variable placement_messages {check_placement -verbose}
-if {[regexp {DPL-\d+} $placement_messages]} {
-    puts $placement_messages
-    error "placement is not legal"
-}
-write_db $build/11_eco.odb
 
 # FINAL TIMING
 extract $build/11_eco.odb $build/11_eco.spef

@@ -185,7 +185,10 @@ layout took about three hours in runs/11 (two and a half in the detailed route),
 ECO's repair about one hour and its route over one and a half in runs/12, and
 sign-off about one hour on 14 threads (70 minutes on 9 in runs/15). runs/15's
 detailed route took 3 h 35 min on 12 threads, over an hour of it in rounds that used
-one thread. Each stage saves a database, and `make cts`,
+one thread. Each stage saves a database and is made again only when the content of a
+file that it reads changes, not its date (checksums under build/stamps), so a build
+folder kept from an earlier checkout of the same files resumes where it stopped.
+`make cts`,
 `make route`, `make eco`, `make final` and `make gds` restart from the stage before.
 `make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
 routes from its repaired database, `ECO_POWER=0` leaves out its Vt recovery, and
