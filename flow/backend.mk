@@ -31,7 +31,7 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl $(BACKEN
 # the changed nets. ECO_REPAIR_ONLY=1 stops after writing 11_repaired.odb, and ECO_ROUTE_ONLY=1 reruns the routing
 # from it. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
 ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
-	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
+	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl flow/eco_slew.tcl
 eco: $(BUILD)/11_eco.odb
 $(BUILD)/11_eco.odb: $(call content,$(BUILD)/10_route.odb $(ECO_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)

@@ -87,7 +87,11 @@ for {set attempt 1} {1} {incr attempt} {
     puts "ECO route session $attempt stopped on pins without access points; next session unroutes [llength $pins] pins' nets"
 }
 
-# FINAL TIMING
+# LAST SLEW MISSES AND FINAL TIMING
+# flow/eco_slew.tcl moves the driver of any pin over the slew limit at SS to a faster Vt of the same master, which
+# keeps every wire, so the extraction stays that of the written database.
 extract $build/11_eco.odb $build/11_eco.spef
+session slew flow/eco_slew.tcl ECO_STEP=slew ECO_CORNER=SS ECO_INPUT=$build/11_eco.odb ECO_SPEF=$build/11_eco.spef \
+    ECO_SWAP_OUTPUT=$build/11_eco.odb
 corner_reports $build/11_eco.odb $build/11_eco.spef eco
 puts [join $sessions \n]

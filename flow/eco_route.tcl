@@ -102,7 +102,8 @@ proc pin_net {name} {
 
 unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
 source flow/macro_edges.tcl
-unroute [nets_in_strips $block [macro_edge_blockages $block]] "wires inside the macro edge blockages"
+set strips [macro_edge_blockages $block]
+unroute [nets_in_strips $block $strips] "wires inside the macro edge blockages"
 foreach {rule x y} $drc_markers {
     unroute [nets_near $x $y 0.05] "$rule marker at $x $y"
 }
@@ -136,6 +137,8 @@ if {$violations > 0} {
 if {$violations > 0} {
     puts "detailed route leaves $violations violations after a second pass, see $build/reports/11_route_drc_again.rpt"
 }
+
+remove_macro_edge_blockages $block $strips
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R

@@ -71,3 +71,20 @@ proc nets_in_strips {block strips} {
     }
     return $found
 }
+
+# The blockages come off once the route has ended, so that the final database, its views and sign-off's routing
+# check hold only the macros' own obstructions. A wire that the router left one spacing off a blockage's edge stands
+# 0.144 um further from the macro: on runs/16's ECO route the last marker was such a spacing, to the blockage under
+# weight_store/macro[9].
+proc remove_macro_edge_blockages {block strips} {
+    set count 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ni {M2 M3}} continue
+        if {[lsearch -exact $strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] < 0} continue
+        odb::dbObstruction_destroy $obstruction
+        incr count
+    }
+    puts "macro edge blockages: $count removed"
+    return $count
+}
