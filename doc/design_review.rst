@@ -216,7 +216,8 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        routed layout of runs/11. There the repair at global route had moved trunk
        cells, and its incremental route put 21 trunk nets on M4 and M5. With
        those cells locked, the global route reads 98.5% (runs/13), and the routed
-       layout of runs/15 reads 92.0% of 12,279.7 µm on 367 nets, a pass.
+       layout of runs/15 reads 92.0% of 12,279.7 µm on 367 nets, a pass; after
+       the ECO's route, runs/16 reads 90.1% of 12,328.6 µm, a pass.
    * - C4
      - A register written with its reset first and its enable second maps to a flop
        with reset over enable. Gated on its enable alone, it takes the reset only
@@ -246,8 +247,9 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        LVT and sized for their load, and axi_clk is balanced by tap and wire.
      - make idle-power now reads TT and SS (runs/07 at the tree stage: 11.0% and
        18.5%; runs/11 routed: 10.3% and 18.0%; runs/15 routed: 10.8% and 19.0%,
-       not met at SS, idle-power in signoff/pending). With the ECO's Vt recovery,
-       the ECO's routed layout of runs/12 reads 10.0% and 14.8%. make clock-report
+       not met at SS). With the ECO's Vt recovery, the ECO's routed layout of
+       runs/12 reads 10.0% and 14.8%, and that of runs/16 10.3% (3.074 of 29.868
+       mW) and 14.5% (3.614 of 24.855 mW), a pass at both. make clock-report
        now runs TT in both modes with the 60 ps bar at register and macro clock
        pins. The stock-based tree of runs/03 made every gate an LVT ICGx2, and
        the geometric trunk (flow/cts_tree.tcl) sizes each LVT gate for its load.

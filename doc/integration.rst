@@ -85,10 +85,10 @@ period. Both clocks enter at the middle of the north edge.
 The block's insertion delay is at most 350 ps and its skew at most 80 ps over both
 trees together. The combiner should match its own clock tree to this insertion
 delay, since the combiner port budgets count from the mean clock arrival at the
-block's registers. The routed layout of the present RTL misses both limits at SS
-(signoff/pending): the clock report reads 394.6 ps of insertion and 108.1 ps of skew
-at SS, 294.8 and 79.5 ps at TT and 252.5 and 68.1 ps at FF, with extracted
-parasitics, on the layout before its ECO (runs/15). The timing models of a final
+block's registers. The final layout of the present RTL misses both limits at SS
+(signoff/pending): the clock report reads 396.3 ps of insertion and 108.7 ps of skew
+at SS, 296.5 and 79.9 ps at TT and 254.1 and 68.8 ps at FF, with extracted
+parasitics, on the layout after its ECO (runs/16). The timing models of a final
 layout give the insertion delay that it has at each corner (Timing models, below). A read presented on comb_rd and comb_addr in cycle k returns
 comb_data and comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
 
@@ -132,12 +132,12 @@ target of at most 15% (``make reports`` on the final layout of runs/04; runs/03 
 7.1%, 2.33 of 33.07 mW).
 These figures are of the frozen RTL, which had a unit gate above every bank gate.
 The present RTL gates each register bank once, on an enable that includes its unit's
-activity. Its routed layout, before the ECO, reads 10.8% at TT (3.303 of 30.596 mW)
+activity. Its routed layout, before the ECO, read 10.8% at TT (3.303 of 30.596 mW)
 and 19.0% at SS (5.074 of 26.693 mW), over the target at SS (runs/15). The ECO's Vt
-recovery moves combinational cells to a higher Vt where slack allows. On runs/11's
-layout the ECO's routed result read 10.0% at TT and 14.8% at SS (3.767 of 25.523
-mW), a layout that was not signed off (runs/12), and on runs/15's layout the recovery
-cut SS leakage from 1.668 to 0.744 mW before the ECO's route.
+recovery moves combinational cells to a higher Vt where slack allows; it cut SS
+leakage from 1.668 to 0.744 mW, and the final layout after the ECO reads 10.3% at TT
+(3.074 of 29.868 mW) and 14.5% at SS (3.614 of 24.855 mW), within the target at both
+(runs/16, ``make idle-power``).
 The macros, the reset flops and 210 flops in groups of fewer than 8 run on ungated
 clocks, so an idle block clocks the trunk, the gates' clock pins and little else.
 
@@ -157,7 +157,9 @@ Hand-off views
 (build/flow/results/6_final.odb) into build/views, and ``make views-check`` reads each
 of them back with the tool that integration uses. ``make signoff`` runs both after
 the sign-off run. VIEWS_DATABASE and VIEWS_GDS name the final views of another run.
-No view is committed, and the block is not signed off.
+No view is committed. Sign-off passes on the final layout of runs/16; its insertion
+delay and skew at SS stay over their limits (Clocks, above), and no release has been
+made.
 
 .. list-table::
    :header-rows: 1

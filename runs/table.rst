@@ -169,3 +169,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 1
      - 12,802
+   * - :doc:`16_eco_route`
+     - ECO route of runs/15's repaired layout, Vt swap for slew, sign-off: SIGNOFF PASS
+     - 3
+     - 84,791 (synthesis)
+     - +1.5
+     - 0
+     - +22.0 (SS), +5.1 (FF)
+     - 0
+     - 0
+     - 12,804

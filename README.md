@@ -9,26 +9,25 @@ swaps at the symbol strobe. It is one flat block on ASAP7, 850 MHz core clock an
 425 MHz AXI4-Lite clock, closed at SS (0.63 V, 100 C) with 5% OCV and a 6% aging
 derate.
 
-![Routed layout of runs/15: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/15_layout.png)
+![Final layout of runs/16: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
 
-The picture is the detailed-routed layout of runs/15, before the ECO stage, drawn by
-`make layout-picture` from its final database.
+The picture is the final layout of runs/16, after the ECO stage, drawn by `make
+layout-picture` from its final database.
 
-The block is **not signed off**. The present RTL (the lanes' W staging register,
-commit a9e4411) with each lane's schedule ROM padded in placement (commit faa0728)
-was routed to the end in runs/15: its detailed route converged to one marker in 30
-rounds. Sign-off judged that routed layout before the ECO stage, with `--record`
-(runs/signoff.csv): SIGNOFF FAIL on setup at SS (-6.4 ps on 2 endpoints), data
-transition at SS (46 pins over 150 ps) and the one routing marker, an M3 spacing at
-the corner of weight_store/macro[9] where runs/11's route left its marker too. Hold
-meets at every corner, and DRC, LVS, clocks, IR drop and the rest pass. The ECO's
-repair on that layout met setup (+10.4 ps), hold and transition at every corner in
-its own sessions and cut SS leakage from 1.668 to 0.744 mW, but its route had not
-ended, so no layout after the ECO has been signed off. Of the own checks, the
-insertion delay and skew at SS (394.6 and 108.1 ps), the aged timing (-6.4 ps) and
-the idle ratio at SS (19.0% without the ECO's Vt recovery) fail, and the trunk share
-(92.0%) now passes.
-Every miss stands in signoff/pending with its figure.
+`signoff run signoff/mmse_solver.toml --record` gives **SIGNOFF PASS** (28 checks
+passed) on the final layout of runs/16: the present RTL (the lanes' W staging
+register, commit a9e4411), each lane's schedule ROM padded in placement (faa0728),
+routed in runs/15 and taken through the ECO stage in runs/16. Setup at SS reads +1.5
+ps, hold +22.0 / +14.2 / +5.1 ps at SS / TT / FF, no pin is over the transition limit,
+and DRC, LVS, routing, clocks, IR drop (0.43%) and power pass (runs/signoff.csv). Of
+the project's own checks, all pass but the clock report at SS: the insertion delay
+and skew read 396.3 and 108.7 ps against 350 and 80 ps (TT and FF meet), a target
+that three trees have missed, each recorded in runs/, and that stands in
+signoff/pending. That layout was not made by one `make signoff` from a clean
+checkout: its stages ran across runs/14 to runs/16, and two of the ECO's steps
+(taking the routing blockages off, the Vt swap for the last three slew pins) were
+run by hand on its database before the ECO stage made them itself. No release has
+been made.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
 before; rows of the table below that name them have not been measured again on the
@@ -66,32 +65,34 @@ that layout, runs/06 with the view and report scripts of 9210a4a on runs/04's vi
 runs/07 with the RTL of abbcb8d and the floorplan and tree scripts of ed562a3, and
 runs/11 at commit 682df98, the ECO repair of runs/12 at dfdd07e on runs/11's layout,
 runs/13 with the route stage of 500640d, runs/14 at a9e4411 through global route
-(its detailed route stopped), and runs/15 with the placement of faa0728 and the route,
-final-view and sign-off scripts of 53b07bc, which equal faa0728's.
+(its detailed route stopped), runs/15 with the placement of faa0728 and the route,
+final-view and sign-off scripts of 53b07bc, which equal faa0728's, and runs/16 with
+the ECO's route of acd0eb2 and its Vt swap for slew, now part of the ECO stage
+(e8ddf07), on runs/15's repaired database.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | -6.4 ps on 2 of 24,806 endpoints (sign-off, extracted, routed layout before the ECO); TT and FF met. +10.4 ps after the ECO's repair in its own sessions, not routed | runs/15 |
-| hold at SS, TT, FF | 0 ps | +21.5 ps, +14.0 ps, +4.1 ps (sign-off, routed layout before the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed); +22.2, +14.2, +5.5 ps after the ECO's repair in its own sessions | runs/15, runs/03 |
-| aged timing, one late cell derate of 1.113 set last | no violation | -6.4 ps (TNS -7.1 ps) on the routed layout before the ECO | runs/15 (`make aged-final`) |
+| setup at SS with OCV and aging | 0 ps | +1.5 ps (sign-off, extracted final layout after the ECO); TT and FF met (+217.1, +300.7 ps in the ECO's reports); -6.4 ps on runs/15's routed layout before the ECO | runs/16, runs/15 |
+| hold at SS, TT, FF | 0 ps | +22.0 ps, +14.2 ps, +5.1 ps (final layout after the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/16, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | +1.5 ps, TNS 0, on the final layout after the ECO | runs/16 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register; 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/15 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 15.8% of 97,916 cells on the routed layout; 2.9% of 97,942 after the ECO's Vt recovery (session count) | runs/15 (`make vt-share`) |
-| data transition | 150 ps | 46 pins over at SS, none at TT and FF, worst 182.4 ps at the buffer of comb_data[23] (sign-off, routed layout before the ECO); none after the ECO's repair in its own session | runs/15 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 394.6 ps, 108.1 ps on the routed layout (294.8 and 79.5 ps at TT, 252.5 and 68.1 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/15, runs/11, runs/03 (`make clock-report`) |
-| clock transition | 70 ps (60 ps at register pins at TT) | 64.0 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the routed layout (165.4 ps at SS on the frozen RTL) | runs/15, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 92.0% of 12,279.7 µm on 367 nets on the routed layout; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/15, runs/11, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.8% at TT, 19.0% at SS on the routed layout, without the ECO's Vt recovery; 10.0% and 14.8% on runs/12's ECO layout with it (not signed off); 7.1% at TT on the frozen RTL | runs/15, runs/12, runs/03 (`make idle-power`) |
-| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins | runs/15 |
-| scan shift through every chain | 16 chains | pass on the routed netlist, 10,645 flops | runs/15 (`make scan-shift`) |
-| control outputs known after reset | four-state | pass on the RTL and the routed netlist | runs/15 (`make reset-xcheck`) |
-| no gated flop with its reset outside the gate | none | pass on the synthesized and routed netlists | runs/15 (`make gate-reset`) |
-| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, 1 routing marker (M3 spacing at weight_store/macro[9]), router's antenna check 0 (routed layout before the ECO) | runs/15 |
+| SLVT share | 28% | 2.9% of 97,942 cells on the final layout after the ECO's Vt recovery; 15.8% of 97,916 on the routed layout before it | runs/16, runs/15 (`make vt-share`) |
+| data transition | 150 ps | no pin over at any corner (sign-off, final layout after the ECO; the ECO's route left 3 pins at SS, up to 154.1 ps, and its Vt swap took them under); 46 pins at SS on runs/15's routed layout before the ECO | runs/16, runs/15 |
+| insertion delay, skew at SS | 350 ps, 80 ps | 396.3 ps, 108.7 ps on the final layout (296.5 and 79.9 ps at TT, 254.1 and 68.8 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/16, runs/11, runs/03 (`make clock-report`) |
+| clock transition | 70 ps (60 ps at register pins at TT) | 63.9 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the final layout (165.4 ps at SS on the frozen RTL) | runs/16, runs/03 |
+| clock nets on M6 and M7 | 90% of length | 90.1% of 12,328.6 µm on 367 nets on the final layout; 92.0% on runs/15's routed layout before the ECO; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/16, runs/15, runs/11, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT (3.074 of 29.868 mW), 14.5% at SS (3.614 of 24.855 mW) on the final layout after the ECO's Vt recovery; 19.0% at SS on runs/15's routed layout before it; 7.1% at TT on the frozen RTL | runs/16, runs/15, runs/03 (`make idle-power`) |
+| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins (an estimate: SRAM power is an allowance) | runs/16 |
+| scan shift through every chain | 16 chains | pass on the final netlist, 10,645 flops | runs/16 (`make scan-shift`) |
+| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/16 (`make reset-xcheck`) |
+| no gated flop with its reset outside the gate | none | pass on the synthesized and final netlists | runs/16 (`make gate-reset`) |
+| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, no routing marker, the kit has no antenna rules (sign-off, final layout after the ECO); 1 routing marker on runs/15's layout before it | runs/16, runs/15 |
 
 ## Aging
 
@@ -107,31 +108,27 @@ the final layout with that product set last.
 Closed: the specification and reference model, the RTL at three lanes with one clock
 gate level, the testbench (twelve runs, all passing, with mutants and coverage in
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
-long-life grade, a flow that builds the GDS from a clean checkout with `make
-signoff`, the hand-off views with their read-back (runs/06) and the reports. On the
-present RTL's routed layout (runs/15) sign-off passed for size, structure, function,
-coverage, mutants, gate-level simulation, equivalence and the RTL match, hold at
-every corner, LVS, DRC, crossings, clocks, exceptions, constraints, parasitics,
-corners, placement, power, the grid, macros and static IR drop, and the trunk share
-met its 90%.
+long-life grade, the flow from synthesis to GDS, the hand-off views with their
+read-back (on the ECO's layout before its Vt swap, runs/16) and the reports. On the
+final layout of runs/16 sign-off passes every check (SIGNOFF PASS), and the own
+checks pass but the clock report at SS.
 
 Open:
 
 - the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
-  missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 394.6
-  ps and 108.1 ps at SS on the routed layout of runs/15 and meets at TT and FF, with
+  missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 396.3
+  ps and 108.7 ps at SS on the final layout of runs/16 and meets at TT and FF, with
   its clock transition and register pins within their limits;
-- setup at SS (-6.4 ps on 2 endpoints), data transition at SS (46 pins) and the
-  routing marker at weight_store/macro[9] on runs/15's routed layout. The ECO's
-  repair on it met setup, hold and transition in its own sessions (runs/15); its
-  route had not ended when the run was recorded, and the marker's corner has now
-  held the last marker of four routes (runs/11, runs/12, runs/15);
-- the detailed route took 3 h 35 min in runs/15, over an hour of it in single-thread
-  rounds on one strip of lane 1 where ten bank gates and fifteen leaf buffers stand
-  within 5 x 9 µm. Spreading the tree's cells was judged at global route only
-  (runs/15);
-- idle power at SS: 19.0% on runs/15's routed layout without the ECO's Vt recovery,
-  14.8% on runs/12's ECO layout with it, which did not reach sign-off;
+- one `make signoff` from a clean checkout has not been run to the end on the
+  present flow: the detailed route takes about 3.5 hours on 12 threads (runs/15,
+  over an hour of it in single-thread rounds on one strip of lane 1 where ten bank
+  gates and fifteen leaf buffers stand within 5 x 9 µm) and the ECO about 2.5, so
+  the run spans two sessions of work; a build folder kept between them resumes from
+  its last stage. Spreading the tree's cells was judged at global route only
+  (runs/15), and no release has been made;
+- the ECO route stops on pins without access points (DRT-1231) on nets that it did
+  not touch, twice in runs/16; the stage restarts it in a fresh session with those
+  nets unrouted, at the cost of about 20 minutes a restart;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
   of them, activity terms held on, are caught by `make gate-enables`;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
@@ -185,13 +182,16 @@ layout took about three hours in runs/11 (two and a half in the detailed route),
 ECO's repair about one hour and its route over one and a half in runs/12, and
 sign-off about one hour on 14 threads (70 minutes on 9 in runs/15). runs/15's
 detailed route took 3 h 35 min on 12 threads, over an hour of it in rounds that used
-one thread. Each stage saves a database and is made again only when the content of a
+one thread, runs/16's ECO route 92 minutes on 12 threads, and its sign-off 57 minutes
+on 9. Each stage saves a database and is made again only when the content of a
 file that it reads changes, not its date (checksums under build/stamps), so a build
 folder kept from an earlier checkout of the same files resumes where it stopped.
 `make cts`,
 `make route`, `make eco`, `make final` and `make gds` restart from the stage before.
 `make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
-routes from its repaired database, `ECO_POWER=0` leaves out its Vt recovery, and
+routes from its repaired database (`ECO_ROUTE_PINS` names pins that an earlier
+route stopped on, whose nets are unrouted first), `ECO_POWER=0` leaves out its Vt
+recovery, and
 `make hold-buffers` counts the hold buffers of a database by class, and `make
 pin-density` lists the densest 5 µm bins of signal pins of the placed database.
 
