@@ -4,7 +4,7 @@ RESULTS := $(BUILD)/results
 BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts global-route route eco hold-buffers final gds layout-picture clock-picture backend
+.PHONY: cts global-route route eco-repair eco hold-buffers final gds layout-picture clock-picture backend
 
 # CLOCK TREE
 # flow/cts_tree.tcl builds a geometric trunk to fixed taps, with one gate and leaf buffers below each tap, in place
@@ -27,15 +27,22 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl $(BACKEN
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
 # ECO
-# Slew, setup and hold repair on the extracted routed layout, one corner to a session, then an incremental route of
-# the changed nets. ECO_REPAIR_ONLY=1 stops after writing 11_repaired.odb, and ECO_ROUTE_ONLY=1 reruns the routing
-# from it. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
-ECO_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
-	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl flow/eco_slew.tcl
-eco: $(BUILD)/11_eco.odb
-$(BUILD)/11_eco.odb: $(call content,$(BUILD)/10_route.odb $(ECO_SCRIPTS) $(TIMED))
+# Slew, setup and hold repair on the extracted routed layout, one corner to a session, saved as 11_repaired.odb, then
+# an incremental route of the changed nets. The two are stages of their own, so a stopped route restarts from the
+# repaired database. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
+ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
+	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
+ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl \
+	flow/eco_slew.tcl flow/eco_report.tcl
+eco-repair: $(BUILD)/11_repaired.odb
+$(BUILD)/11_repaired.odb: $(call content,$(BUILD)/10_route.odb $(ECO_REPAIR_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
-	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	ECO_REPAIR_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_repair.log
+
+eco: $(BUILD)/11_eco.odb
+$(BUILD)/11_eco.odb: $(call content,$(BUILD)/11_repaired.odb $(ECO_ROUTE_SCRIPTS) $(TIMED))
+	mkdir -p $(LOGS) $(REPORTS)
+	ECO_ROUTE_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 
 # HOLD BUFFERS
 # The hold repair's buffers in a database, counted with their area by what they delay: paths from input ports, scan

@@ -187,11 +187,11 @@ on 9. Each stage saves a database and is made again only when the content of a
 file that it reads changes, not its date (checksums under build/stamps), so a build
 folder kept from an earlier checkout of the same files resumes where it stopped.
 `make cts`,
-`make route`, `make eco`, `make final` and `make gds` restart from the stage before.
-`make eco ECO_REPAIR_ONLY=1` stops the ECO before its routing, `ECO_ROUTE_ONLY=1`
-routes from its repaired database (`ECO_ROUTE_PINS` names pins that an earlier
-route stopped on, whose nets are unrouted first), `ECO_POWER=0` leaves out its Vt
-recovery, and
+`make route`, `make eco-repair`, `make eco`, `make final` and `make gds` restart
+from the stage before. The ECO's repair (`make eco-repair`, 11_repaired.odb) and
+its route (`make eco`) are stages of their own. `ECO_ROUTE_PINS` names pins that an
+earlier ECO route stopped on, whose nets are unrouted first, `ECO_POWER=0` leaves
+out the repair's Vt recovery, and
 `make hold-buffers` counts the hold buffers of a database by class, and `make
 pin-density` lists the densest 5 µm bins of signal pins of the placed database.
 
