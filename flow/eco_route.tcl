@@ -31,34 +31,14 @@ proc router_marker_nets {report} {
     return [lsort -unique $names]
 }
 
+proc near_point {x y radius box} {
+    return [expr {[$box xMin] - $radius <= $x && [$box xMax] + $radius >= $x && [$box yMin] - $radius <= $y
+        && [$box yMax] + $radius >= $y}]
+}
+
 proc nets_near {x y radius} {
-    set x [expr {round($x * $::dbu)}]
-    set y [expr {round($y * $::dbu)}]
-    set radius [expr {round($radius * $::dbu)}]
-    set found {}
-    foreach net [$::block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set paths [odb::dbWirePathItr]
-        $paths begin $wire
-        set path [odb::dbWirePath]
-        set shape [odb::dbWirePathShape]
-        set near 0
-        while {!$near && [$paths getNextPath $path]} {
-            while {[$paths getNextShape $shape]} {
-                set box [$shape cget -shape]
-                if {[$box xMin] - $radius <= $x && [$box xMax] + $radius >= $x && [$box yMin] - $radius <= $y
-                        && [$box yMax] + $radius >= $y} {
-                    set near 1
-                    break
-                }
-            }
-        }
-        if {$near} {
-            lappend found [$net getName]
-        }
-    }
-    return $found
+    set point [lmap value [list $x $y $radius] {expr {round($value * $::dbu)}}]
+    return [nets_with_shape $::block [list near_point {*}$point]]
 }
 
 proc unroute {names reason} {
@@ -100,8 +80,8 @@ proc pin_net {name} {
     return [[$pin getNet] getName]
 }
 
-unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
 source flow/macro_edges.tcl
+unroute [router_marker_nets $build/reports/10_route_drc.rpt] "markers of the routing stage"
 set strips [macro_edge_blockages $block]
 unroute [nets_in_strips $block $strips] "wires inside the macro edge blockages"
 foreach {rule x y} $drc_markers {

@@ -39,8 +39,8 @@ proc macro_edge_blockages {block} {
     return $strips
 }
 
-# Signal nets with a wire on M2 or M3 inside one of the strips lose their wires, to be routed again.
-proc nets_in_strips {block strips} {
+# Signal nets with a wire shape for which the command prefix match, called with the shape's box, returns true.
+proc nets_with_shape {block match} {
     set found {}
     foreach net [$block getNets] {
         set wire [$net getWire]
@@ -49,27 +49,39 @@ proc nets_in_strips {block strips} {
         $paths begin $wire
         set path [odb::dbWirePath]
         set shape [odb::dbWirePathShape]
-        set inside 0
-        while {!$inside && [$paths getNextPath $path]} {
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
             while {[$paths getNextShape $shape]} {
-                set box [$shape cget -shape]
-                set layer [$box getTechLayer]
-                if {$layer eq "NULL" || [$layer getName] ni {M2 M3}} continue
-                foreach strip $strips {
-                    lassign $strip x0 y0 x1 y1
-                    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-                        set inside 1
-                        break
-                    }
+                if {[{*}$match [$shape cget -shape]]} {
+                    set hit 1
+                    break
                 }
-                if {$inside} break
             }
         }
-        if {$inside} {
+        if {$hit} {
             lappend found [$net getName]
         }
     }
     return $found
+}
+
+# Signal nets with a wire on M2 or M3 inside one of the strips lose their wires, to be routed again.
+proc in_strips {strips box} {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni {M2 M3}} {
+        return 0
+    }
+    foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc nets_in_strips {block strips} {
+    return [nets_with_shape $block [list in_strips $strips]]
 }
 
 # The blockages come off once the route has ended, so that the final database, its views and sign-off's routing
