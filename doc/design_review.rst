@@ -267,7 +267,10 @@ Mutants left alive
 
 Sign-off's mutants check on the RTL with one gate level (make check, function run)
 kills 28 of 30 mutants in all and 16 of 20 control mutants. The survivors are listed
-here with what catches them, if anything.
+here with what catches them, if anything. The planted copies in tests/cases/ are RTL
+patches with the mutant's change written by hand. Sign-off's check still counts these
+mutants as survivors, since its bench runs on RTL and netlists alike, without the
+RTL-only probes of make gate-enables.
 
 .. list-table::
    :header-rows: 1
@@ -282,20 +285,25 @@ here with what catches them, if anything.
        gate_enable_sequencer_count_pending_held.patch)
    * - 92
      - axi_active stuck at 1 in axi_run
-     - power only; make gate-enables checks axi_run, but no planted copy of this
-       mutant has been run
+     - power only; make gate-enables fails on it (tests/cases/
+       gate_enable_axi_active_held.patch)
    * - 107
      - weight_store.capture[3].active stuck at 1
-     - power only; the bench checks read_run, not its per-bank copies, so nothing
-       catches it
+     - power only; make gate-enables checks every copy of read_run against
+       read_run in every cycle and fails on it (tests/cases/
+       gate_enable_capture3_held.patch)
    * - 93
      - the reset left out of capture[6]'s load enable
-     - the capture registers have no reset, so the enable is wider than it needs
-       to be but the function is unchanged; nothing catches it
+     - the capture registers have no reset, so the function is unchanged, but the
+       copy no longer equals read_run in reset; make gate-enables fails on it
+       (tests/cases/gate_enable_capture6_reset_left_out.patch)
    * - 96
      - lane 2's accumulator enable stuck at 1
      - would show only if a lane stalled between two MACs of one dot product, which
        no run does; not proven equivalent
    * - 31
      - rsqrt.product[21] stuck at 0 on its hold path
-     - a data mutant that no run reaches; not analysed further
+     - the round stage reads product in the first cycle with run high after its
+       load, and its hold path matters only if run falls while an item is in the
+       pipeline; run holds the requesting lane's busy term, which stays high until
+       the result returns, so no run reaches it. Reasoned from the RTL, not proven

@@ -811,7 +811,9 @@ budgets also cover the path to the gates' enables.
 The testbench checks, on the RTL, that every activity term is low from 6 core cycles
 after the last port event of an idle block and stays low (make gate-enables). The
 bound is set by a strobe that swaps, which holds writes for four cycles after the
-swap.
+swap. The same runs check that the load enable of each of the sixteen copies of
+read_run equals read_run in every core cycle from the second cycle of the first core
+reset on.
 
 Idle and full load
 ~~~~~~~~~~~~~~~~~~

@@ -124,9 +124,12 @@ own-faults: $(OWN_STOCK)
 	echo "every check failed on its bad input"
 
 # BENCH ON THE RTL
-# Every bench run with the RTL-only checks of the unit gates' activity terms, then RTL copies with one term held high,
-# each named with the term that the check must report.
-GATE_FAULTS := gate_enable_lane0_held:lane_run[0] gate_enable_sequencer_count_pending_held:sequencer_run
+# Every bench run with the RTL-only checks of the unit gates' activity terms and of the weight store's copies of
+# read_run, then RTL copies with one term held high, each named with the term that the check must report, and with
+# one copy changed, named with the copy and the value that it takes against read_run.
+GATE_FAULTS := gate_enable_lane0_held:lane_run[0] gate_enable_sequencer_count_pending_held:sequencer_run \
+	gate_enable_axi_active_held:axi_run
+COPY_FAULTS := gate_enable_capture3_held:capture[3]:1 gate_enable_capture6_reset_left_out:capture[6]:0
 
 gate-enables:
 	mkdir -p $(OWN_LOGS)
@@ -142,7 +145,15 @@ gate-enables-faults:
 			{ echo "the gate-enable check did not report $$term on $$fault"; tail -n 5 $$log; exit 1; }; \
 		grep -c "^FAIL" $$log | xargs echo "$$fault: failed runs"; \
 	done
-	echo "the gate-enable check failed on every held term"
+	for entry in $(COPY_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; copy=$${rest%%:*}; value=$${rest#*:}; log=$(OWN_LOGS)/fault_$$fault.log; \
+		! PROBES=1 PATCH=tests/cases/$$fault.patch scripts/bench_rtl > $$log 2>&1 || \
+			{ echo "the gate-enable check passed $$fault"; exit 1; }; \
+		grep -qF "weight_store.$$copy load is $$value while read_run is" $$log || \
+			{ echo "the gate-enable check did not report $$copy on $$fault"; tail -n 5 $$log; exit 1; }; \
+		grep -c "^FAIL" $$log | xargs echo "$$fault: failed runs"; \
+	done
+	echo "the gate-enable check failed on every held term and changed copy"
 
 # A sequencer gate without the reset in its enable stays closed through a reset taken while the sequencer is idle,
 # so its counters keep their values. Only the idle resets of reset_core and reset_both can see it.

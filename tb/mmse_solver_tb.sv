@@ -1137,6 +1137,45 @@ module mmse_solver_tb;
       if (core_reset_staged && axi_reset_sampled) terms_seen = terms_seen | unit_terms();
     end
   end
+
+  // READ ACTIVITY COPIES
+  // Each capture bank and output slice of the weight store loads on its own copy of read_run, which must equal
+  // read_run in every cycle from the second cycle of the first core reset on, in reset too.
+  function automatic logic [15:0] read_copies();
+    return {dut.weight_store.output_slice[7].load, dut.weight_store.output_slice[6].load,
+            dut.weight_store.output_slice[5].load, dut.weight_store.output_slice[4].load,
+            dut.weight_store.output_slice[3].load, dut.weight_store.output_slice[2].load,
+            dut.weight_store.output_slice[1].load, dut.weight_store.output_slice[0].load,
+            dut.weight_store.capture[7].load, dut.weight_store.capture[6].load,
+            dut.weight_store.capture[5].load, dut.weight_store.capture[4].load,
+            dut.weight_store.capture[3].load, dut.weight_store.capture[2].load,
+            dut.weight_store.capture[1].load, dut.weight_store.capture[0].load};
+  endfunction
+
+  int copy_checks;
+  logic [15:0] copies_reported;
+
+  initial begin
+    copy_checks = 0;
+    copies_reported = '0;
+    forever begin
+      logic [15:0] copies;
+      @(posedge core_clk);
+      #(sample_ns);
+      copies = read_copies();
+      if (!core_armed || cycle <= core_reset_entry + 1 || $isunknown(copies) || $isunknown(dut.read_run)) continue;
+      copy_checks++;
+      for (int k = 0; k < 16; k++)
+        if (copies[k] != dut.read_run && !copies_reported[k]) begin
+          string bank;
+          if (k < 8) bank = "capture";
+          else bank = "output_slice";
+          fail($sformatf("weight_store.%s[%0d] load is %b while read_run is %b at cycle %0d", bank, k % 8,
+                         copies[k], dut.read_run, cycle));
+          copies_reported[k] = 1'b1;
+        end
+    end
+  end
 `endif
 
   int idle_checks;
@@ -2163,6 +2202,8 @@ module mmse_solver_tb;
           fail($sformatf("%s never rose in a run that solved frames", term_name(k)));
     note($sformatf("activity terms checked in %0d idle stretches", idle_checks));
     if (idle_checks == 0) fail("no idle stretch was checked");
+    note($sformatf("read activity copies checked in %0d cycles", copy_checks));
+    if (copy_checks == 0) fail("no cycle checked the read activity copies");
 `endif
     note({"end of run ", test_name});
     finish_run();

@@ -129,8 +129,10 @@ Open:
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16; the stage restarts it in a fresh session with those
   nets unrouted, at the cost of about 20 minutes a restart;
-- sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst); two
-  of them, activity terms held on, are caught by `make gate-enables`;
+- sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
+  four of them, activity terms or their copies held on or changed, are caught by
+  `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
+  rsqrt unit's hold path) by no run;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
   reached from the ports with the project's lanes, so no run covers it
   (doc/design_review.rst).
@@ -203,9 +205,9 @@ make check
 
 It runs the model's schedule and accuracy checks, regenerates the test vectors and
 compares them, the lane and rsqrt unit tests, the four-state reset run on the RTL,
-every testbench run with the RTL-only checks of the units' activity terms and the RTL
-copies with a term held high that they must fail (`make gate-enables
-gate-enables-faults`), an RTL copy whose idle sequencer misses a reset, which
+every testbench run with the RTL-only checks of the units' activity terms and of the
+weight store's copies of read_run, and the RTL copies with a term held high or a copy
+changed that they must fail (`make gate-enables gate-enables-faults`), an RTL copy whose idle sequencer misses a reset, which
 reset_core and reset_both must fail (`make reset-idle-faults`), `signoff run --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through detailed
 placement with placed and aged timing, the floorplan check and its failing inputs,
