@@ -249,9 +249,13 @@ swap, beside sign-off:
 
 Against runs/15's routed layout the ECO took the idle ratio at SS from 19.0% to
 14.5% (the Vt recovery), and the trunk share from 92.0% to 90.1%, 0.1 point above
-the limit, with 48.9 µm more trunk length. The ECO unroutes no clock net, so the
-change lies in the router's own rip-up rounds or in the repair's moves; which nets
-left M6 and M7 was not read.
+the limit, with 48.9 µm more trunk length. The ECO unroutes no clock net, but its
+detailed route reads a guide for every net of the design (``Number of guides:
+992102``) and routes every net again from it. A net-by-net comparison of 10_route.odb
+and the final database (the trunk-share script with one line a net) shows 324 of the
+367 trunk nets changed, together 188.2 µm less on M6 and M7 and 48.9 µm more in all,
+each by 0.5 to 7 µm near its pins (core_clk_ungated_5_y lost 7.1 µm of M6 and M7,
+axi_clk_trunk_1_y 4.3 µm). No single net or region accounts for the drop.
 The latest sinks are weight_store/macro[10]'s write-data registers at 396.3 ps, the
 earliest axi_regs/scratch at 287.6 ps. The clock report's miss stays in
 signoff/pending after three trees; the aged-final and idle-power rows are removed.
@@ -277,9 +281,16 @@ The resolved SDC's sessions give the block's figures at each corner and mode (fu
 FF). The earliest clock-to-output of each output group (24 figures over the three
 corners) is not judged, since the model carries the latest only. The Liberty model's
 own session, which times the model constraints with scan_en free, read a worst setup
-slack of -51.2 ps at SS (-6.4 ps on runs/15's layout, where it equalled the block's);
-that path was not read, and it is no port arc of the model. The views of the swapped
-database were not written.
+slack of -51.2 ps at SS (-6.4 ps on runs/15's layout, where it equalled the block's).
+Read afterwards with report_checks in the same session, that path runs from the
+scan_en port (470 ps input budget) through the scan-enable tree, one of the ECO's
+slew buffers among it, to the test enable of the clock gate weight_store/_10878_
+(ICGx8DC, 90.6 ps setup) at the core clock's period. Sign-off holds scan_en low in
+the func mode and times it at 100 MHz in the shift mode, where its slack is over
+4 ns, and the ECO's sessions time the func mode as sign-off does, so no stage
+guards this path at 850 MHz. It is a path of scan_en free at the functional clock,
+which no test applies, and it bounds no arc of the model (the model's scan_en setup
+arc is 426.7 ps at SS). The views of the swapped database were not written.
 
 Other runs on runs/15's layout
 ------------------------------
@@ -294,10 +305,33 @@ latest), ``make views-faults`` (each of the three damaged views failed the
 read-back with its expected line), and ``make own-faults`` (``every check failed on
 its bad input``).
 
+Reports of the final layout
+---------------------------
+
+``make reports`` (2 threads) ran afterwards on the final views after the Vt swap, in
+the same build folder, with the flow of commit 1208f3c. Its verdict lines:
+
+.. code-block:: text
+
+   aged setup at SS: worst slack 1.5 ps, total negative slack 0.0 ps
+   AGED TIMING PASS
+   TRANSITION REPORT func SS: data 0 pins over 150 ps (largest 149.8 ps), clock 0 pins over 70 ps (largest 63.9 ps)
+   TRANSITION REPORT func TT: data 0 pins over 150 ps (largest 140.0 ps), clock 0 pins over 70 ps (largest 62.2 ps)
+   TRANSITION REPORT func FF: data 0 pins over 150 ps (largest 143.5 ps), clock 0 pins over 70 ps (largest 64.5 ps)
+   TRUNK SHARE PASS: M6 and M7 hold 90.1% of 12328.6 um on 367 trunk nets, limit 90.0%
+   TT: idle 3.074 mW over full load 29.868 mW of standard-cell power, 10.3%
+   SS: idle 3.614 mW over full load 24.855 mW of standard-cell power, 14.5%
+   IDLE POWER PASS: limit 15.0% at TT and SS
+
+The shift mode's transition reports give the same figures as the func mode's at each
+corner. Both power runs annotate 336,878 pins from the workload and idle benches on
+the final netlist, with 57 pins unannotated; the macros' 58.0 mW, from the SRAM's
+typical-only view, is left out of the ratio and is an estimate.
+
 Not run
 -------
 
-The views, their read-back and the reports on the swapped final database; the own
+The views and their read-back on the swapped final database; the own
 checks' failing inputs and the views' failing inputs on the ECO's layout (both ran on
 runs/15's); ``signoff run --release``, which waits for the whole run from a clean
 checkout. Figures through the SRAM rest on its typical-only view and are estimates.
