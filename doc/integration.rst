@@ -137,7 +137,7 @@ and 19.0% at SS (5.074 of 26.693 mW), over the target at SS (runs/15). The ECO's
 recovery moves combinational cells to a higher Vt where slack allows; it cut SS
 leakage from 1.668 to 0.744 mW, and the final layout after the ECO reads 10.3% at TT
 (3.074 of 29.868 mW) and 14.5% at SS (3.614 of 24.855 mW), within the target at both
-(runs/16, ``make idle-power``).
+(runs/16, ``make idle-power`` and ``make reports``).
 The macros, the reset flops and 210 flops in groups of fewer than 8 run on ungated
 clocks, so an idle block clocks the trunk, the gates' clock pins and little else.
 

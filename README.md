@@ -79,7 +79,7 @@ Figures through an SRAM rest on its typical-only view and are estimates.
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
-| instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register; 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
+| instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register, the 24 SRAM macros among them (sign-off counts the 84,767 others); 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/15 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
 | SLVT share | 28% | 2.9% of 97,942 cells on the final layout after the ECO's Vt recovery; 15.8% of 97,916 on the routed layout before it | runs/16, runs/15 (`make vt-share`) |
