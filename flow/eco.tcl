@@ -71,6 +71,25 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
 # such pins, separated by spaces, from an earlier run of the stage on the same repaired database.
 # Pin names hold backslashes, so the names are split on spaces, never read as a Tcl list.
 set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] : {}}]
+
+# The pins that a stopped session reported stand in 11_route_pins.txt under the repaired database's checksum, so a
+# stage that was itself stopped starts again with them. A file of another repaired database is not read.
+set pin_file $build/11_route_pins.txt
+set repaired_sum [lindex [exec md5sum $build/11_repaired.odb] 0]
+if {[file exists $pin_file]} {
+    set channel [open $pin_file]
+    set known [regexp -all -inline {\S+} [read $channel]]
+    close $channel
+    if {[lindex $known 0] eq $repaired_sum} {
+        foreach name [lrange $known 1 end] {
+            if {$name ni $pins} {
+                lappend pins $name
+            }
+        }
+        puts "[expr {[llength $known] - 1}] pins without access points known from an earlier run on this database"
+    }
+}
+
 for {set attempt 1} {1} {incr attempt} {
     set failed [catch {session route_$attempt flow/eco_route.tcl ECO_ROUTE_PINS=[join $pins " "]} error]
     if {!$failed} break
@@ -82,8 +101,17 @@ for {set attempt 1} {1} {incr attempt} {
         error "ECO route session $attempt failed: $error"
     }
     foreach {- name} $new {
-        lappend pins $name
+        if {$name ni $pins} {
+            lappend pins $name
+        }
     }
+    set channel [open $pin_file.new w]
+    puts $channel $repaired_sum
+    foreach name $pins {
+        puts $channel $name
+    }
+    close $channel
+    file rename -force $pin_file.new $pin_file
     puts "ECO route session $attempt stopped on pins without access points; next session unroutes [llength $pins] pins' nets"
 }
 

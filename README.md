@@ -192,7 +192,9 @@ folder kept from an earlier checkout of the same files resumes where it stopped.
 `make route`, `make eco-repair`, `make eco`, `make final` and `make gds` restart
 from the stage before. The ECO's repair (`make eco-repair`, 11_repaired.odb) and
 its route (`make eco`) are stages of their own. `ECO_ROUTE_PINS` names pins that an
-earlier ECO route stopped on, whose nets are unrouted first, `ECO_POWER=0` leaves
+earlier ECO route stopped on, whose nets are unrouted first (the stage keeps those it
+meets in build/flow/11_route_pins.txt under the repaired database's checksum, so a
+stopped stage starts again with them), `ECO_POWER=0` leaves
 out the repair's Vt recovery, and
 `make hold-buffers` counts the hold buffers of a database by class, and `make
 pin-density` lists the densest 5 µm bins of signal pins of the placed database.
