@@ -290,7 +290,26 @@ the func mode and times it at 100 MHz in the shift mode, where its slack is over
 4 ns, and the ECO's sessions time the func mode as sign-off does, so no stage
 guards this path at 850 MHz. It is a path of scan_en free at the functional clock,
 which no test applies, and it bounds no arc of the model (the model's scan_en setup
-arc is 426.7 ps at SS). The views of the swapped database were not written.
+arc is 426.7 ps at SS).
+
+``make views`` (2 threads) and ``make views-check`` ran again afterwards on the
+final views after the Vt swap, with the flow of commit d64ed02, and passed:
+
+.. code-block:: text
+
+   GDS PASS: top mmse_solver, 297.0 x 297.0 um, 1388153 cells and macros, 224 cells in the library
+   NETLIST mmse_solver: reads in Yosys, 97966 instances as in the database
+   within parasitics func FF: setup 300.7/300.7, hold 5.1/5.1, setup_tns 0.0/0.0, hold_tns 0.0/0.0, unannotated 6.0/6.0  (block/views)
+   VIEWS CHECK PASS: parts read: gds lef liberty netlist parasitics
+
+The library has one cell more than before the swap (the SLVT scan flop). The model
+sessions read worst setup and hold of -51.2 and +0.3 ps at SS, +179.9 and +5.6 ps at
+TT, and +274.4 and -3.4 ps at FF. The FF hold path, read with report_checks in the
+same session, runs from comb_addr[3] through one hold buffer to
+weight_store/address_sampled[3]: without the BUFx4 driving cell, which the model
+constraints leave out, the input arrives 3.4 ps too early. Sign-off, with the
+driving cell, reads +5.1 ps of hold at FF, and the model's hold arc for the pin
+states what the top must supply.
 
 Other runs on runs/15's layout
 ------------------------------
@@ -331,7 +350,6 @@ typical-only view, is left out of the ratio and is an estimate.
 Not run
 -------
 
-The views and their read-back on the swapped final database; the own
-checks' failing inputs and the views' failing inputs on the ECO's layout (both ran on
-runs/15's); ``signoff run --release``, which waits for the whole run from a clean
+The own checks' failing inputs and the views' failing inputs on the ECO's layout (both
+ran on runs/15's); ``signoff run --release``, which waits for the whole run from a clean
 checkout. Figures through the SRAM rest on its typical-only view and are estimates.
