@@ -109,7 +109,7 @@ Closed: the specification and reference model, the RTL at three lanes with one c
 gate level, the testbench (twelve runs, all passing, with mutants and coverage in
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
 long-life grade, the flow from synthesis to GDS, the hand-off views with their
-read-back (on the ECO's layout before its Vt swap, runs/16) and the reports. On the
+read-back and the reports (on the final layout of runs/16). On the
 final layout of runs/16 sign-off passes every check (SIGNOFF PASS), and the own
 checks pass but the clock report at SS.
 
