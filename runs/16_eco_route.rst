@@ -309,7 +309,9 @@ same session, runs from comb_addr[3] through one hold buffer to
 weight_store/address_sampled[3]: without the BUFx4 driving cell, which the model
 constraints leave out, the input arrives 3.4 ps too early. Sign-off, with the
 driving cell, reads +5.1 ps of hold at FF, and the model's hold arc for the pin
-states what the top must supply.
+states what the top must supply. ``make views-faults`` on these views failed each of
+its three damaged copies with the expected line (a truncated Liberty file, a setup
+arc shifted by 10 ps, a missing SPEF).
 
 Other runs on runs/15's layout
 ------------------------------
@@ -350,6 +352,5 @@ typical-only view, is left out of the ratio and is an estimate.
 Not run
 -------
 
-The own checks' failing inputs and the views' failing inputs on the ECO's layout (both
-ran on runs/15's); ``signoff run --release``, which waits for the whole run from a clean
+The own checks' failing inputs on the ECO's layout (they ran on runs/15's); ``signoff run --release``, which waits for the whole run from a clean
 checkout. Figures through the SRAM rest on its typical-only view and are estimates.
