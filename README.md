@@ -119,13 +119,16 @@ Open:
   missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 396.3
   ps and 108.7 ps at SS on the final layout of runs/16 and meets at TT and FF, with
   its clock transition and register pins within their limits;
-- one `make signoff` from a clean checkout has not been run to the end on the
-  present flow: the detailed route takes about 3.5 hours on 12 threads (runs/15,
-  over an hour of it in single-thread rounds on one strip of lane 1 where ten bank
-  gates and fifteen leaf buffers stand within 5 x 9 µm) and the ECO about 2.5, so
-  the run spans two sessions of work; a build folder kept between them resumes from
-  its last stage. Spreading the tree's cells was judged at global route only
-  (runs/15), and no release has been made;
+- one `make signoff` from a clean checkout has not yet run to the end on the
+  present flow. One is under way on an empty build folder: synthesis to the tree
+  made at commit eac6842, the detailed route (4 h 2 min on 12 threads) at 4ef4388,
+  and the ECO's repair at 48cf1ab; the files that the stages through the route read
+  are the same in content at all three commits. The route left the same markers round by round as runs/15's
+  (1 at the end), and the repair's sessions gave runs/15's figures. The ECO route,
+  sign-off, the own checks and the views follow. The detailed route spends over an
+  hour in single-thread rounds on one strip of lane 1, where ten bank gates and
+  fifteen leaf buffers stand within 5 x 9 µm (runs/15); spreading the tree's cells
+  was judged at global route only. No release has been made;
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16; the stage restarts it in a fresh session with those
   nets unrouted, at the cost of about 20 minutes a restart;
