@@ -124,8 +124,10 @@ Open:
   made at commit eac6842, the detailed route (4 h 2 min on 12 threads) at 4ef4388,
   and the ECO's repair at 48cf1ab; the files that the stages through the route read
   are the same in content at all three commits. The route left the same markers round by round as runs/15's
-  (1 at the end), and the repair's sessions gave runs/15's figures. The ECO route,
-  sign-off, the own checks and the views follow. The detailed route spends over an
+  (1 at the end), and the repair wrote the same database as runs/15's. The ECO
+  route's first session stopped in round 2 on the pin (DRT-1231) that runs/16's
+  first attempt stopped on, which the stage keeps for its next start. The rest of
+  the ECO route, sign-off, the own checks and the views follow. The detailed route spends over an
   hour in single-thread rounds on one strip of lane 1, where ten bank gates and
   fifteen leaf buffers stand within 5 x 9 µm (runs/15); spreading the tree's cells
   was judged at global route only. No release has been made;
