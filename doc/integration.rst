@@ -88,7 +88,8 @@ delay, since the combiner port budgets count from the mean clock arrival at the
 block's registers. The final layout of the present RTL misses both limits at SS
 (signoff/pending): the clock report reads 396.3 ps of insertion and 108.7 ps of skew
 at SS, 296.5 and 79.9 ps at TT and 254.1 and 68.8 ps at FF, with extracted
-parasitics, on the layout after its ECO (runs/16). The timing models of a final
+parasitics, on the layout after its ECO (runs/16, and the release run runs/17 on the
+same layout). The timing models of a final
 layout give the insertion delay that it has at each corner (Timing models, below). A read presented on comb_rd and comb_addr in cycle k returns
 comb_data and comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
 
@@ -157,9 +158,10 @@ Hand-off views
 (build/flow/results/6_final.odb) into build/views, and ``make views-check`` reads each
 of them back with the tool that integration uses. ``make signoff`` runs both after
 the sign-off run. VIEWS_DATABASE and VIEWS_GDS name the final views of another run.
-No view is committed. Sign-off passes on the final layout of runs/16; its insertion
-delay and skew at SS stay over their limits (Clocks, above), and no release has been
-made.
+No view is committed. Release 1.0 is the final layout of the release run (runs/17),
+which equals that of runs/16. Sign-off passes on it, also with its release bars, but
+the block is not signed off, since its insertion delay and skew at SS stay over their
+limits (Clocks, above).
 
 .. list-table::
    :header-rows: 1

@@ -179,3 +179,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 0
      - 12,804
+   * - :doc:`17_release`
+     - release run from an empty build folder, synthesis to sign-off: SIGNOFF PASS, also with ``--release``
+     - 3
+     - 84,791 (synthesis)
+     - +1.5
+     - 0
+     - +22.0 (SS), +5.1 (FF)
+     - 0
+     - 0
+     - 12,804

@@ -9,25 +9,28 @@ swaps at the symbol strobe. It is one flat block on ASAP7, 850 MHz core clock an
 425 MHz AXI4-Lite clock, closed at SS (0.63 V, 100 C) with 5% OCV and a 6% aging
 derate.
 
-![Final layout of runs/16: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
+**Release 1.0 is not signed off.** It is the layout that one `make signoff` made
+from a clean checkout with an empty build folder at commit d89755e (runs/17).
+`signoff run signoff/mmse_solver.toml` gives **SIGNOFF PASS** on it, with `--record`
+(28 checks passed) and with `--release` (29 checks passed), and every one of the
+project's own checks passes but one miss:
 
-The picture is the final layout of runs/16, after the ECO stage, drawn by `make
-layout-picture` from its final database.
+- clock report at SS: insertion delay 396.3 ps against 350 ps and skew 108.7 ps
+  against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
+  each recorded in runs/, and it stands in signoff/pending.
 
-`signoff run signoff/mmse_solver.toml --record` gives **SIGNOFF PASS** (28 checks
-passed) on the final layout of runs/16: the present RTL (the lanes' W staging
-register, commit a9e4411), each lane's schedule ROM padded in placement (faa0728),
-routed in runs/15 and taken through the ECO stage in runs/16. Setup at SS reads +1.5
-ps, hold +22.0 / +14.2 / +5.1 ps at SS / TT / FF, no pin is over the transition limit,
-and DRC, LVS, routing, clocks, IR drop (0.43%) and power pass (runs/signoff.csv). Of
-the project's own checks, all pass but the clock report at SS: the insertion delay
-and skew read 396.3 and 108.7 ps against 350 and 80 ps (TT and FF meet), a target
-that three trees have missed, each recorded in runs/, and that stands in
-signoff/pending. That layout was not made by one `make signoff` from a clean
-checkout: its stages ran across runs/14 to runs/16, and two of the ECO's steps
-(taking the routing blockages off, the Vt swap for the last three slew pins) were
-run by hand on its database before the ECO stage made them itself. No release has
-been made.
+![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
+
+The picture is drawn by `make layout-picture` from the final database of runs/16,
+which the release run made again byte for byte.
+
+On the release layout setup at SS reads +1.5 ps, hold +22.0 / +14.2 / +5.1 ps at SS /
+TT / FF, no pin is over the transition limit, and DRC, LVS, routing, clocks, IR drop
+(0.43%) and power pass (runs/signoff.csv). The RTL is the present one (the lanes' W
+staging register, commit a9e4411), with each lane's schedule ROM padded in placement
+(faa0728). Its stages were first made across runs/14 to runs/16, where two of the
+ECO's steps were run by hand before the ECO stage made them itself; the release run
+made every stage with the flow alone.
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
 before; rows of the table below that name them have not been measured again on the
@@ -68,31 +71,33 @@ runs/13 with the route stage of 500640d, runs/14 at a9e4411 through global route
 (its detailed route stopped), runs/15 with the placement of faa0728 and the route,
 final-view and sign-off scripts of 53b07bc, which equal faa0728's, and runs/16 with
 the ECO's route of acd0eb2 and its Vt swap for slew, now part of the ECO stage
-(e8ddf07), on runs/15's repaired database.
+(e8ddf07), on runs/15's repaired database. runs/17 is the release run, made with
+the flow of d89755e from an empty build folder; its final database equals runs/16's
+byte for byte, and every figure that it measured equals runs/16's, so rows name both.
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | +1.5 ps (sign-off, extracted final layout after the ECO); TT and FF met (+217.1, +300.7 ps in the ECO's reports); -6.4 ps on runs/15's routed layout before the ECO | runs/16, runs/15 |
-| hold at SS, TT, FF | 0 ps | +22.0 ps, +14.2 ps, +5.1 ps (final layout after the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/16, runs/03 |
-| aged timing, one late cell derate of 1.113 set last | no violation | +1.5 ps, TNS 0, on the final layout after the ECO | runs/16 (`make aged-final`) |
+| setup at SS with OCV and aging | 0 ps | +1.5 ps (sign-off, extracted final layout after the ECO); TT and FF met (+217.1, +300.7 ps in the ECO's reports); -6.4 ps on runs/15's routed layout before the ECO | runs/17, runs/16, runs/15 |
+| hold at SS, TT, FF | 0 ps | +22.0 ps, +14.2 ps, +5.1 ps (final layout after the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/17, runs/16, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | +1.5 ps, TNS 0, on the final layout after the ECO | runs/17, runs/16 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
 | instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register, the 24 SRAM macros among them (sign-off counts the 84,767 others); 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/15 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 2.9% of 97,942 cells on the final layout after the ECO's Vt recovery; 15.8% of 97,916 on the routed layout before it | runs/16, runs/15 (`make vt-share`) |
-| data transition | 150 ps | no pin over at any corner (sign-off, final layout after the ECO; the ECO's route left 3 pins at SS, up to 154.1 ps, and its Vt swap took them under); 46 pins at SS on runs/15's routed layout before the ECO | runs/16, runs/15 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 396.3 ps, 108.7 ps on the final layout (296.5 and 79.9 ps at TT, 254.1 and 68.8 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/16, runs/11, runs/03 (`make clock-report`) |
-| clock transition | 70 ps (60 ps at register pins at TT) | 63.9 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the final layout (165.4 ps at SS on the frozen RTL) | runs/16, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 90.1% of 12,328.6 µm on 367 nets on the final layout; 92.0% on runs/15's routed layout before the ECO; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/16, runs/15, runs/11, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.3% at TT (3.074 of 29.868 mW), 14.5% at SS (3.614 of 24.855 mW) on the final layout after the ECO's Vt recovery; 19.0% at SS on runs/15's routed layout before it; 7.1% at TT on the frozen RTL | runs/16, runs/15, runs/03 (`make idle-power`) |
-| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins (an estimate: SRAM power is an allowance) | runs/16 |
-| scan shift through every chain | 16 chains | pass on the final netlist, 10,645 flops | runs/16 (`make scan-shift`) |
-| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/16 (`make reset-xcheck`) |
-| no gated flop with its reset outside the gate | none | pass on the synthesized and final netlists | runs/16 (`make gate-reset`) |
-| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, no routing marker, the kit has no antenna rules (sign-off, final layout after the ECO); 1 routing marker on runs/15's layout before it | runs/16, runs/15 |
+| SLVT share | 28% | 2.9% of 97,942 cells on the final layout after the ECO's Vt recovery; 15.8% of 97,916 on the routed layout before it | runs/17, runs/16, runs/15 (`make vt-share`) |
+| data transition | 150 ps | no pin over at any corner (sign-off, final layout after the ECO; the ECO's route left 3 pins at SS, up to 154.1 ps, and its Vt swap took them under); 46 pins at SS on runs/15's routed layout before the ECO | runs/17, runs/16, runs/15 |
+| insertion delay, skew at SS | 350 ps, 80 ps | 396.3 ps, 108.7 ps on the final layout (296.5 and 79.9 ps at TT, 254.1 and 68.8 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/17, runs/16, runs/11, runs/03 (`make clock-report`) |
+| clock transition | 70 ps (60 ps at register pins at TT) | 63.9 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the final layout (165.4 ps at SS on the frozen RTL) | runs/17, runs/16, runs/03 |
+| clock nets on M6 and M7 | 90% of length | 90.1% of 12,328.6 µm on 367 nets on the final layout; 92.0% on runs/15's routed layout before the ECO; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/17, runs/16, runs/15, runs/11, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT (3.074 of 29.868 mW), 14.5% at SS (3.614 of 24.855 mW) on the final layout after the ECO's Vt recovery; 19.0% at SS on runs/15's routed layout before it; 7.1% at TT on the frozen RTL | runs/17, runs/16, runs/15, runs/03 (`make idle-power`) |
+| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins (an estimate: SRAM power is an allowance) | runs/17, runs/16 |
+| scan shift through every chain | 16 chains | pass on the final netlist, 10,645 flops | runs/17, runs/16 (`make scan-shift`) |
+| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/17, runs/16 (`make reset-xcheck`) |
+| no gated flop with its reset outside the gate | none | pass on the synthesized and final netlists | runs/17, runs/16 (`make gate-reset`) |
+| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, no routing marker, the kit has no antenna rules (sign-off, final layout after the ECO); 1 routing marker on runs/15's layout before it | runs/17, runs/16, runs/15 |
 
 ## Aging
 
@@ -109,31 +114,25 @@ Closed: the specification and reference model, the RTL at three lanes with one c
 gate level, the testbench (twelve runs, all passing, with mutants and coverage in
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
 long-life grade, the flow from synthesis to GDS, the hand-off views with their
-read-back and the reports (on the final layout of runs/16). On the
-final layout of runs/16 sign-off passes every check (SIGNOFF PASS), and the own
-checks pass but the clock report at SS.
+read-back and the reports. The release run (runs/17) made the final layout with one
+`make signoff` from a clean checkout, and on it sign-off passes every check
+(SIGNOFF PASS, also with `--release`) and the own checks pass but the clock report at
+SS.
 
 Open:
 
 - the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
   missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 396.3
-  ps and 108.7 ps at SS on the final layout of runs/16 and meets at TT and FF, with
-  its clock transition and register pins within their limits;
-- one `make signoff` from a clean checkout has not yet run to the end on the
-  present flow. One is under way on an empty build folder: synthesis to the tree
-  made at commit eac6842, the detailed route (4 h 2 min on 12 threads) at 4ef4388,
-  and the ECO's repair at 48cf1ab; the files that the stages through the route read
-  are the same in content at all three commits. The route left the same markers round by round as runs/15's
-  (1 at the end), and the repair wrote the same database as runs/15's. The ECO
-  route's first session stopped in round 2 on the pin (DRT-1231) that runs/16's
-  first attempt stopped on, which the stage keeps for its next start. The rest of
-  the ECO route, sign-off, the own checks and the views follow. The detailed route spends over an
-  hour in single-thread rounds on one strip of lane 1, where ten bank gates and
-  fifteen leaf buffers stand within 5 x 9 µm (runs/15); spreading the tree's cells
-  was judged at global route only. No release has been made;
+  ps and 108.7 ps at SS on the release layout and meets at TT and FF, with its
+  clock transition and register pins within their limits;
+- the detailed route spends over an hour in single-thread rounds on one strip of
+  lane 1, where ten bank gates and fifteen leaf buffers stand within 5 x 9 µm
+  (runs/15); spreading the tree's cells was judged at global route only. Synthesis
+  to the end of sign-off took about ten hours in the release run (runs/17);
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
-  not touch, twice in runs/16; the stage restarts it in a fresh session with those
-  nets unrouted, at the cost of about 20 minutes a restart;
+  not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
+  restarts it in a fresh session with those nets unrouted, at the cost of about 30
+  minutes a restart;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
   four of them, activity terms or their copies held on or changed, are caught by
   `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
