@@ -132,3 +132,102 @@ figures with the committed runs/signoff.csv:
    SIGNOFF PASS mmse_solver: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Both runs list the same six mutant survivors as runs/16 (doc/design_review.rst).
+
+Own checks
+----------
+
+``make own-checks`` (4 threads, 45 minutes) from make signoff, after its sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift
+     - 16 chains, 10,645 flops, every chain shifted at its length: pass
+   * - four-state reset, RTL and netlist
+     - 11 control outputs known in all 256 core cycles after release: pass
+   * - gated flops with the reset outside the gate
+     - none on the synthesized and final netlists: pass
+   * - clock report, SS / TT / FF, func and shift
+     - insertion 396.3 / 296.5 / 254.1 ps, skew 108.7 / 79.9 / 68.8 ps, worst
+       transition 63.9 / 62.2 / 64.5 ps (59.5 ps at a register or macro pin at
+       TT): fail at SS on insertion and skew in both modes, pass at TT and FF
+   * - trunk share
+     - 90.1% of 12,328.6 µm on 367 nets on M6 and M7: pass
+   * - SLVT share
+     - 2.9% of 97,942 cells: pass
+   * - idle power at TT and SS
+     - 10.3% at TT (3.074 of 29.868 mW), 14.5% at SS (3.614 of 24.855 mW), with
+       336,878 pins annotated from the workload and idle benches and 57 not:
+       pass
+   * - aged timing at SS
+     - +1.5 ps, TNS 0: pass
+
+.. code-block:: text
+
+   CLOCK REPORT func SS FAIL: insertion 396.3 ps, skew 108.7 ps, transition 63.9 ps (63.0 ps at a register or macro); insertion delay 396.3 ps over 350, skew 108.7 ps over 80
+
+The clock report's miss is the one row of signoff/pending, after the three trees of
+runs/03, runs/05 and runs/07 to runs/16. Every figure equals runs/16's.
+
+Hand-off views
+--------------
+
+``make -j2 views``, ``make views-check`` and ``make views-faults`` on the final
+views (2 threads, 11 minutes for the views):
+
+.. code-block:: text
+
+   LEF PASS: 297.0 x 297.0 um, 1328 pins matched (GROUND M9 14, POWER M9 14, SIGNAL M4 592, SIGNAL M5 144, SIGNAL M6 590 shapes), obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   GDS PASS: top mmse_solver, 297.0 x 297.0 um, 1388153 cells and macros, 224 cells in the library
+   LIBERTY SS compared: 44 figures judged
+   NETLIST mmse_solver: reads in Yosys, 97966 instances as in the database
+   NETLIST mmse_solver_physical: reads in Yosys, 1388153 instances as in the database
+   within parasitics func SS: setup 1.5/1.5, hold 22.0/22.0, setup_tns 0.0/0.0, hold_tns 0.0/0.0, unannotated 6.0/6.0  (block/views)
+   within parasitics func FF: setup 300.7/300.7, hold 5.1/5.1, setup_tns 0.0/0.0, hold_tns 0.0/0.0, unannotated 6.0/6.0  (block/views)
+   VIEWS CHECK PASS: parts read: gds lef liberty netlist parasitics
+
+Both netlists also compile in Icarus, and the Liberty models read 44 figures a corner
+at TT and FF too. The model sessions read the figures of runs/16 (worst setup and
+hold -51.2 and +0.3 ps at SS, +179.9 and +5.6 ps at TT, +274.4 and -3.4 ps at FF;
+runs/16 gives the cause of the SS setup and FF hold figures). Each of the three
+damaged copies of ``make views-faults`` failed with its expected line (a truncated
+Liberty file, a setup arc shifted by 10 ps, a missing SPEF).
+
+Reports of the final layout
+---------------------------
+
+``make reports`` (2 threads), its aged-timing, trunk and transition parts beside the
+own checks and its power part after them, since both write the power benches'
+folder:
+
+.. code-block:: text
+
+   aged setup at SS: worst slack 1.5 ps, total negative slack 0.0 ps
+   AGED TIMING PASS
+   TRANSITION REPORT func SS: data 0 pins over 150 ps (largest 149.8 ps), clock 0 pins over 70 ps (largest 63.9 ps)
+   TRANSITION REPORT func TT: data 0 pins over 150 ps (largest 140.0 ps), clock 0 pins over 70 ps (largest 62.2 ps)
+   TRANSITION REPORT func FF: data 0 pins over 150 ps (largest 143.5 ps), clock 0 pins over 70 ps (largest 64.5 ps)
+   TRUNK SHARE PASS: M6 and M7 hold 90.1% of 12328.6 um on 367 trunk nets, limit 90.0%
+   TT: idle 3.074 mW over full load 29.868 mW of standard-cell power, 10.3%
+   SS: idle 3.614 mW over full load 24.855 mW of standard-cell power, 14.5%
+   IDLE POWER PASS: limit 15.0% at TT and SS
+
+The shift mode's transition reports give the same figures as the func mode's at each
+corner.
+
+What failed or went unchecked
+-----------------------------
+
+- make signoff fails, as it must, on the clock report at SS (insertion and skew),
+  the miss that stands in signoff/pending.
+- The make run was stopped twice (above), and its steps after sign-off ran as their
+  own make targets side by side. The power part of ``make reports`` ran with
+  ``REUSE=1``, which judges the power sessions of the own check again on the same
+  database, since a second set of benches would have written over the first while
+  ``make own-faults`` read them.
+- Sign-off's deck ran on 180 of the die's 900 windows. Timing and power through the
+  SRAMs rest on their typical-only view and are estimates.
+- Sign-off's mutants leave six survivors; 96 and 31 are caught by no run
+  (doc/design_review.rst).
