@@ -83,7 +83,8 @@ aged-final:
 
 # FAILING CASES
 # Each check must fail on its bad input. The stock-routed database is built from the placed one, about a quarter of
-# an hour. The idle power case judges the last idle-power run again against a limit below its figure.
+# an hour. The idle power case judges the last idle-power run again against a limit below its figure, and the SLVT
+# case judges the final layout against a limit of 1%, below what the ECO's Vt recovery leaves (2.9%).
 OWN_STOCK := build/own/faults/clock_stock_route.odb
 
 $(OWN_STOCK): $(call content,$(OWN_PLACED) tests/cases/clock_stock_route.tcl)
@@ -114,7 +115,7 @@ own-faults: $(OWN_STOCK)
 	grep -q "^CLOCK REPORT func SS FAIL: insertion" $(OWN_LOGS)/fault_clock_report.log
 	! DATABASE=$(OWN_STOCK) $(OWN_OPENROAD) scripts/trunk_share.tcl > $(OWN_LOGS)/fault_trunk_share.log 2>&1
 	grep -q "^TRUNK SHARE FAIL: M6 and M7 hold" $(OWN_LOGS)/fault_trunk_share.log
-	! DATABASE=$(OWN_DATABASE) LIMIT=5 scripts/vt_share > $(OWN_LOGS)/fault_vt_share.log 2>&1
+	! DATABASE=$(OWN_DATABASE) LIMIT=1 scripts/vt_share > $(OWN_LOGS)/fault_vt_share.log 2>&1
 	grep -q "^VT SHARE FAIL: SLVT" $(OWN_LOGS)/fault_vt_share.log
 	! REUSE=1 LIMIT=0.1 scripts/idle_power > $(OWN_LOGS)/fault_idle_power.log 2>&1
 	grep -q "^IDLE POWER FAIL: limit 0.1%" $(OWN_LOGS)/fault_idle_power.log
