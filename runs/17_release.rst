@@ -171,6 +171,21 @@ Own checks
 The clock report's miss is the one row of signoff/pending, after the three trees of
 runs/03, runs/05 and runs/07 to runs/16. Every figure equals runs/16's.
 
+``make own-faults`` then stopped at its SLVT share case, after every earlier case had
+failed as it must. That case's bad input was the final layout judged against a limit
+of 5%. That limit
+was set below the 15.8% of runs/15's routed layout, and the ECO's Vt recovery has
+since taken the share to 2.9%, so the check passed its bad input:
+
+.. code-block:: text
+
+   VT SHARE PASS: SLVT 2.9% of 97942 standard cells, limit 5.0%
+   make: *** [scripts/own.mk:111: own-faults] Error 1
+
+The case now judges against 1% (commit 65b9722), and ``make own-faults`` ran again
+in the same build folder: ``every check failed on its bad input`` (the SLVT case:
+``VT SHARE FAIL: SLVT 2.9% of 97942 standard cells, limit 1.0%``).
+
 Hand-off views
 --------------
 
@@ -222,6 +237,8 @@ What failed or went unchecked
 
 - make signoff fails, as it must, on the clock report at SS (insertion and skew),
   the miss that stands in signoff/pending.
+- ``make own-faults`` failed once, on the SLVT share case (above); the own checks'
+  failing inputs had last run on runs/15's layout.
 - The make run was stopped twice (above), and its steps after sign-off ran as their
   own make targets side by side. The power part of ``make reports`` ran with
   ``REUSE=1``, which judges the power sessions of the own check again on the same
