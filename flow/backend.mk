@@ -22,7 +22,7 @@ global-route:
 
 # ROUTING
 route: $(BUILD)/10_route.odb
-$(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl $(BACKEND_READ))
+$(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fill.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
@@ -32,7 +32,7 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl $(BACKEN
 # repaired database. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
 ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
 	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
-ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl \
+ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl \
 	flow/eco_slew.tcl flow/eco_report.tcl
 eco-repair: $(BUILD)/11_repaired.odb
 $(BUILD)/11_repaired.odb: $(call content,$(BUILD)/10_route.odb $(ECO_REPAIR_SCRIPTS) $(TIMED))

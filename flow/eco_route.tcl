@@ -120,14 +120,6 @@ if {$violations > 0} {
 
 remove_macro_edge_blockages $block $strips
 
-# FILL
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-tee -quiet -variable placement_messages {check_placement -verbose}
-if {[regexp {DPL-\d+} $placement_messages]} {
-    puts $placement_messages
-    error "placement is not legal"
-}
+source flow/fill.tcl
 write_db $build/11_eco.odb
 
