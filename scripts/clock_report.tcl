@@ -162,6 +162,151 @@ foreach entry [lrange $arrivals 0 4] {
     puts [format "  %7.1f ps  %s" [lindex $entry 1] [string map {\\ ""} [lindex $entry 0]]]
 }
 
+# LATENCY HISTOGRAM AND LATE GROUPS
+# Sinks in 10 ps bins, then each leaf group whose latest sink is later than TAIL_LIMIT, with the earliest group
+# beside them: every stage from the port with its arrival, fanout and routed wire. TAIL_NETS names a file for the
+# nets of those paths, which make clock-picture can draw.
+set tail_limit [expr {[info exists ::env(TAIL_LIMIT)] ? $::env(TAIL_LIMIT) : 340.0}]
+set bins [dict create]
+foreach entry $arrivals {
+    dict incr bins [expr {int(floor([lindex $entry 1] / 10.0)) * 10}]
+}
+puts "sinks by clock arrival (10 ps bins):"
+foreach bin [lsort -integer [dict keys $bins]] {
+    puts [format "  %4d-%-4d ps %6d" $bin [expr {$bin + 10}] [dict get $bins $bin]]
+}
+
+proc db_pin {name} {
+    return [sta::sta_to_db_pin [get_pins $name]]
+}
+
+# Routed length from the wire's segments, vias left out.
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set length 0
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $shape]} {
+            set box [$shape cget -shape]
+            if {![$box isVia]} {
+                incr length [expr {max([$box getDX], [$box getDY]) - min([$box getDX], [$box getDY])}]
+            }
+        }
+    }
+    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Stages from the port down to a sink's net, each {cell master input-arrival output-arrival fanout wire}.
+proc stages_to {iterm} {
+    set stages {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        set fanout [llength [lsearch -all -inline -not [lmap pin [$net getITerms] {$pin isInputSignal}] 0]]
+        if {$driver eq ""} {
+            set stages [linsert $stages 0 [list [[lindex [$net getBTerms] 0] getName] port 0.0 0.0 $fanout \
+                [wire_length $net]]]
+            break
+        }
+        set inst [$driver getInst]
+        set input ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                set input $pin
+            }
+        }
+        set in_arrival [get_property [get_pins [$inst getName]/[[$input getMTerm] getName]] arrival_max_rise]
+        set out_arrival [get_property [get_pins [$inst getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        set stages [linsert $stages 0 [list [string map {\\ ""} [$inst getName]] [[$inst getMaster] getName] \
+            $in_arrival $out_arrival $fanout [wire_length $net]]]
+        set net [$input getNet]
+    }
+    return $stages
+}
+
+set groups [dict create]
+foreach entry $arrivals {
+    set net [[db_pin [lindex $entry 0]] getNet]
+    dict lappend groups [$net getName] $entry
+}
+set late {}
+set earliest_group [[[db_pin [lindex $earliest 0]] getNet] getName]
+dict for {name entries} $groups {
+    if {[lindex $entries end 1] > $tail_limit || $name eq $earliest_group} {
+        lappend late [list $name [lindex $entries 0 1] [lindex $entries end 1]]
+    }
+}
+set late [lsort -real -decreasing -index 2 $late]
+puts "leaf groups with a sink later than $tail_limit ps: [expr {[llength $late] - 1}], and the earliest group"
+foreach group $late {
+    lassign $group name first last
+    set entries [dict get $groups $name]
+    set net [[ord::get_db_block] findNet $name]
+    set xs {}
+    set ys {}
+    foreach entry $entries {
+        lassign [[db_pin [lindex $entry 0]] getAvgXY] found x y
+        lappend xs [expr {$x / 1000.0}]
+        lappend ys [expr {$y / 1000.0}]
+    }
+    puts [format "group %s: %d sinks, %.1f to %.1f ps, sinks in %.1f x %.1f um at %.1f %.1f, first sink %s" \
+        [string map {\\ ""} $name] [llength $entries] $first $last \
+        [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+        [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}] \
+        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [string map {\\ ""} [lindex $entries end 0]]]
+    set previous 0.0
+    foreach stage [stages_to [db_pin [lindex $entries end 0]]] {
+        lassign $stage cell master in_arrival out_arrival fanout wire
+        if {$master eq "port"} {
+            puts [format "    %-24s %-52s fanout %4d wire %6.1f um" port $cell $fanout $wire]
+        } else {
+            puts [format "    %-24s %-52s in %6.1f out %6.1f (+%5.1f wire, +%5.1f cell) fanout %4d wire %6.1f um" \
+                $master $cell $in_arrival $out_arrival [expr {$in_arrival - $previous}] \
+                [expr {$out_arrival - $in_arrival}] $fanout $wire]
+        }
+        set previous $out_arrival
+    }
+    puts [format "    %-24s %-52s in %6.1f (+%5.1f wire)" sink [string map {\\ ""} [lindex $entries end 0]] $last \
+        [expr {$last - $previous}]]
+}
+if {[info exists ::env(TAIL_NETS)]} {
+    set out [open $::env(TAIL_NETS) w]
+    foreach group $late {
+        set entries [dict get $groups [lindex $group 0]]
+        set iterm [db_pin [lindex $entries end 0]]
+        set net [$iterm getNet]
+        while {$net ne "NULL"} {
+            puts $out [$net getName]
+            set driver ""
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    set driver $pin
+                }
+            }
+            if {$driver eq ""} break
+            set next "NULL"
+            foreach pin [[$driver getInst] getITerms] {
+                if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                    set next [$pin getNet]
+                }
+            }
+            set net $next
+        }
+    }
+    close $out
+}
+
 # CLOCK TRANSITION
 # Every pin of the tree, rise and fall, at its late slew.
 set slews {}
