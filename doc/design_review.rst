@@ -149,13 +149,21 @@ fixed in the plan or the design. Testbench runs are named by their ``+test`` val
        still filling, which is then swapped in with tones of both.
      - high
      - A newer solve's writes wait while the older solve is still writing.
-     - Not reachable at the ports with the project's lanes. Tone t runs in lane
-       t mod LANES, tones start in order at least T apart, and the schedule is
-       fixed, so the newer solve's first write request comes well after the older
-       solve's last write (149 cycles at three lanes and 39 at four in every
-       testbench run), and no hold can arise in the older solve's tail. A copy
-       without the rule passes every run. The rule is kept as a guard in case lane
-       latency ever varies by more than T.
+     - Not reached at the block's ports with the project's lanes, since tone t runs
+       in lane t mod LANES, tones start in order at least T apart and the schedule
+       is fixed (the newer solve's first write request comes 149 cycles after the
+       older solve's last write at three lanes). Reached at the sequencer's own
+       ports by tests/unit/sequencer_test.sh (make check, sequencer-unit). The
+       sequencer runs there between the channel and weight stores at LANES = 3 with
+       lane models whose write latency the bench sets. Three runs (tail_held,
+       tail_superseded, random_held) hold the last tones of a solve back, so that
+       14 newer-solve write requests meet an older solve still writing. Each waits,
+       and every half swapped in and read back at the combiner port holds the tones
+       of one solve. A copy without the rule
+       (tests/cases/sequencer_write_wait_removed.patch) fails all three runs and
+       swaps in halves with tones of two solves in two of them. In tail_superseded
+       the copy is caught by the wait check alone, since the newer solve rewrites
+       the mixed half before any swap.
    * - L2
      - With 13 fraction bits in G and L, weak columns lose precision. An early
        float study of the formats gave a 99th percentile error of −27.5 dB at

@@ -54,6 +54,7 @@ run vectors sh -c "python3 model/make_vectors.py --out $logs/cases && for f in $
 # UNIT TESTS
 run lane-unit bash tests/unit/lane_test.sh
 run rsqrt-unit bash tests/unit/rsqrt_test.sh
+run sequencer-unit bash tests/unit/sequencer_test.sh
 
 # FOUR-STATE RESET
 run reset-xcheck scripts/reset_xcheck rtl
