@@ -32,8 +32,8 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fil
 # repaired database. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
 ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
 	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
-ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_extract.tcl flow/eco_session.tcl \
-	flow/eco_slew.tcl flow/eco_report.tcl
+ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_extract.tcl \
+	flow/eco_session.tcl flow/eco_slew.tcl flow/eco_report.tcl
 eco-repair: $(BUILD)/11_repaired.odb
 $(BUILD)/11_repaired.odb: $(call content,$(BUILD)/10_route.odb $(ECO_REPAIR_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
@@ -95,7 +95,8 @@ $(REPORTS)/layout.png: $(call content,$(RESULTS)/6_final.odb flow/backend_pictur
 
 # CLOCK PICTURE
 # The clock nets of one database (CLOCK_DATABASE): nets above every gate that drive buffers or gates red, nets below
-# a gate that drive buffers blue, leaf nets grey.
+# a gate that drive buffers blue, leaf nets grey. Nets named in a file TAIL_NETS (the clock report's late paths) are
+# drawn green.
 CLOCK_DATABASE ?= $(BUILD)/9_cts.odb
 clock-picture:
 	mkdir -p $(LOGS) $(REPORTS)

@@ -177,13 +177,10 @@ puts "$port_buffers input ports buffered"
 # Each limit is a load count, a span (half perimeter, um) and a load estimate (fF), chosen to keep the clock
 # transition under 70 ps at SS. Every gate drives leaf buffers, as a stand-in buffer does for the sinks that no gate
 # clocks, so that every register and SRAM sits one gate and one leaf buffer below a tap. A gate whose loads are too
-# many or too spread gets fanout buffers, in wider groups where the narrow ones would hold one load each. A tap
-# takes as many buffers in parallel as its loads need.
+# many or too spread is copied (below). A tap takes as many buffers in parallel as its loads need.
 set leaf_master BUFx16f_ASAP7_75t_L
 set leaf_limits {40 40 48}
 set gate_limits {8 80 40}
-set upper_limits {4 150 45}
-set fanout_master BUFx24_ASAP7_75t_L
 set standin_master BUFx12f_ASAP7_75t_L
 set tap_limits {8 70 45}
 
@@ -205,9 +202,9 @@ proc size_gate {gate} {
 # GATE SUBTREES
 # Built from the bottom up. A gate below another gate (a unit gate's bank gates) is built first and counts as one
 # load of its parent. Every gate stands at the centre of its loads.
-set counts {gates 0 leaf 0 fanout 0}
+set counts {gates 0 copies 0 leaf 0}
 proc build_gate {gate} {
-    global counts leaf_master leaf_limits gate_limits upper_limits fanout_master
+    global counts leaf_master leaf_limits gate_limits
     set net [[$gate findITerm GCLK] getNet]
     $net setSigType CLOCK
     set sinks {}
@@ -222,21 +219,34 @@ proc build_gate {gate} {
     if {[llength $sinks]} {
         dict incr counts leaf [buffer_level $net $sinks $leaf_master $leaf_limits ${name}_leaf]
     }
-    set level 0
-    set limits $gate_limits
-    while {![fits [items [clock_loads $net]] {*}$gate_limits]} {
-        set loads [clock_loads $net]
-        if {[llength [split_groups [items $loads] {*}$limits]] == [llength $loads]} {
-            if {$limits eq $upper_limits} break
-            set limits $upper_limits
-            continue
+
+    # A gate whose leaf buffers do not fit one gate's limits is copied, with its clock, enable and test enable, once
+    # for each further group of them, and each copy stands at the centre of its group. Fanout buffers below a gate
+    # put about 35 ps a level on their sinks, and the latest sinks of runs/17 lay two levels below the weight
+    # store's write data gates.
+    set groups [split_groups [items [clock_loads $net]] {*}$gate_limits]
+    set copies [list $gate]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $::block [$gate getMaster] [$gate getName]_copy_$index]
+        foreach pin [$gate getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+            }
         }
-        dict incr counts fanout [buffer_level $net $loads $fanout_master $limits ${name}_fanout_$level 1]
-        incr level
+        set output [odb::dbNet_create $::block ${name}_copy_${index}_gclk]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        move_loads [lmap item $group {lindex $item 2}] $output
+        lappend copies $copy
+        incr index
     }
-    size_gate $gate
-    place_at $gate {*}[centre [clock_loads $net]]
-    dict incr counts gates
+    foreach copy $copies {
+        size_gate $copy
+        place_at $copy {*}[centre [clock_loads [[$copy findITerm GCLK] getNet]]]
+        dict incr counts gates
+    }
+    dict incr counts copies $index
 }
 
 foreach clock {core_clk axi_clk} {
@@ -251,7 +261,7 @@ foreach inst [$block getInsts] {
         puts "gate [$inst getName] is off both trees"
     }
 }
-puts "[dict get $counts gates] gates, [dict get $counts leaf] leaf buffers, [dict get $counts fanout] fanout buffers"
+puts "[dict get $counts gates] gates ([dict get $counts copies] of them copies), [dict get $counts leaf] leaf buffers"
 
 # TAPS
 # The core trunk is an H-tree over the band between the macro rows: each level halves the longer side of its
@@ -332,6 +342,62 @@ proc standins {clock points} {
     }
 }
 standins core_clk $taps
+
+# TREE CELL SPREAD
+# Bank gates whose registers share one part of a lane stand at nearly one centre, and so do their leaf buffers. On
+# runs/15, ten gates and fifteen leaf buffers of lane 1 were legalized into 5 x 9 um, where the detailed router then
+# spent over an hour in rounds on one thread. Each gate, then each leaf buffer, moves to the nearest 3 um square
+# that holds fewer than two tree cells, at most four squares away.
+set spread_side 3.0
+proc square_of {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    return [list $x $y [expr {int(floor($x / $::spread_side))}] [expr {int(floor($y / $::spread_side))}]]
+}
+set gates {}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[is_gate $inst]} {
+        lappend gates $inst
+    } elseif {[string match *_leaf_* [$inst getName]] && [[$inst getMaster] getName] eq $leaf_master} {
+        lappend leaves $inst
+    }
+}
+set occupancy [dict create]
+set moved 0
+set farthest 0.0
+foreach inst [concat $gates $leaves] {
+    lassign [square_of $inst] x y column row
+    set best ""
+    for {set ring 0} {$ring <= 4 && $best eq ""} {incr ring} {
+        set nearest ""
+        for {set dx -$ring} {$dx <= $ring} {incr dx} {
+            for {set dy -$ring} {$dy <= $ring} {incr dy} {
+                if {max(abs($dx), abs($dy)) != $ring} continue
+                set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+                if {[dict exists $occupancy $key] && [dict get $occupancy $key] >= 2} continue
+                set distance [distance $x $y {*}[lmap index $key {expr {($index + 0.5) * $spread_side}}]]
+                if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+                    set nearest [list $key $distance]
+                }
+            }
+        }
+        set best $nearest
+    }
+    if {$best eq ""} {
+        set best [list [list $column $row] 0.0]
+    }
+    lassign $best key distance
+    dict incr occupancy $key
+    if {$key ne [list $column $row]} {
+        place_at $inst {*}[lmap index $key {expr {($index + 0.5) * $spread_side}}]
+        incr moved
+        set farthest [expr {max($farthest, $distance)}]
+    }
+}
+puts [format "tree cell spread: %d of %d gates and leaf buffers moved, at most %.1f um" $moved \
+    [expr {[llength $gates] + [llength $leaves]}] $farthest]
 
 # CORE TRUNK
 # The root stands just inside the north edge below the port, with repeaters at most trunk_segment um apart down to

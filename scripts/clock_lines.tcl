@@ -12,6 +12,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# LATE PATHS
+# TAIL_NETS names a file of nets, one a line, as the clock report writes for its late groups. They are drawn apart.
+set late [dict create]
+if {[info exists ::env(TAIL_NETS)]} {
+    set channel [open $::env(TAIL_NETS)]
+    foreach name [split [read $channel] \n] {
+        if {$name ne ""} {
+            dict set late $name 1
+        }
+    }
+    close $channel
+}
+
 # CLOCK NETS
 # Walked from the ports. A net above every gate that drives buffers or gates is trunk, one below a gate that does
 # is gate, and the rest are leaf nets. A net with global-route guides is drawn by its M6 and M7 guides, any other
@@ -55,6 +68,9 @@ while {[llength $nets]} {
                 lappend nets [list [$output getNet] $gated]
             }
         }
+    }
+    if {[dict exists $late [$net getName]]} {
+        set class late
     }
     set guides [$net getGuides]
     if {$class ne "leaf" && [llength $guides]} {

@@ -3,8 +3,9 @@ import pya
 
 # SHAPES
 # Lines go across, then up or down, from driver to load. Guides below M6 are drawn in the colour of their class.
-colours = {"macro": 0xc8c8c8, "leaf": 0xa0a4aa, "gate": 0x2060d0, "trunk": 0xd02020, "M6": 0xd02020, "M7": 0xe08000}
-widths = {"trunk": 800, "gate": 450, "leaf": 120}
+colours = {"macro": 0xc8c8c8, "leaf": 0xa0a4aa, "gate": 0x2060d0, "trunk": 0xd02020, "M6": 0xd02020, "M7": 0xe08000,
+           "late": 0x10a040}
+widths = {"trunk": 800, "gate": 450, "leaf": 120, "late": 900}
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("clock_tree")
