@@ -189,3 +189,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 0
      - 12,804
+   * - :doc:`18_clock_tail`
+     - global route of a tree with copied gates and spread tree cells, from runs/17's placement
+     - 3
+     - 84,791 (synthesis)
+     - -4.0
+     - -8.2
+     - -5.3 (global route)
+     - 0
+     - -
+     - 13,138 (global route)

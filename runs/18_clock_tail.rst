@@ -1,0 +1,231 @@
+Late tail of the clock tree
+===========================
+
+The clock report at SS is the one own check that release 1.0 misses (insertion
+396.3 ps against 350, skew 108.7 ps against 80, runs/17). This run measures where
+the late sinks sit on the release layout, changes the tree stage at that cause, and
+judges the new tree at the tree stage and at global route. It also tests one
+explanation of the ECO route's stops on DRT-1231, which did not hold.
+
+Sinks of the release layout
+---------------------------
+
+``make clock-report`` gained a histogram of the sinks in 10 ps bins and, for every
+leaf group with a sink later than 340 ps and for the earliest group, each stage from
+the port with its arrival, fanout and routed wire. It ran on the release layout
+(runs/17's 6_final.odb, parasitics extracted from its wires) at SS in both modes,
+which read the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrival (ps)
+     - Sinks
+   * - 280 to 300
+     - 864
+   * - 300 to 320
+     - 4,179
+   * - 320 to 340
+     - 5,188
+   * - 340 to 360
+     - 154
+   * - 360 to 380
+     - 82
+   * - 380 to 400
+     - 204
+
+Of the 10,671 sinks, 440 arrive after 340 ps. All but at most 36 of them hang below fanout
+buffers that the tree put between a gate and its leaf buffers, because the gate's
+leaf buffers were too many or too spread for one gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate (registers)
+     - Fanout levels
+     - Sinks in late groups
+     - Latest (ps)
+   * - weight_store/_10890_ (macro[10] write data)
+     - 2 (1 for 12 sinks)
+     - 128
+     - 396.3
+   * - weight_store/_10889_ (macro[11] write data)
+     - 2 (1 for 22 sinks)
+     - 128
+     - 391.5
+   * - weight_store/_10891_ (macro[13] write data)
+     - 1
+     - 128
+     - 368.7
+   * - axi_regs/_1199_
+     - 2
+     - 6
+     - 358.0
+   * - lane[1].solver/_37960_
+     - 1
+     - 96
+     - 343.3
+   * - lane[1].solver/_37918_, lane[0].solver/_38290_
+     - 0
+     - 36
+     - 343.7, 340.7
+
+The latest path and the earliest, stage by stage (SS, late arrivals in ps):
+
+.. code-block:: text
+
+   stage                          macro[10] write data     axi_regs/scratch
+   trunk, root to tap output      250.3                    235.5 (axi_clk tap)
+   gate (ICGx8DC / ICGx5)         254.7 -> 282.4           237.9 -> 264.3
+   fanout buffer, level 1         285.5 -> 318.4           -
+   fanout buffer, level 2         320.7 -> 354.4           -
+   leaf buffer                    358.3 -> 391.2           264.5 -> 287.5
+   register clock pin             396.3                    287.8
+
+Each fanout level costs about 35 ps. Without them the latest sink would be at
+343.7 ps (a lane 1 leaf with 81.7 µm of wire to 18 registers) and the skew 56 ps.
+So the 350 ps cap does leave room for the tree's spread. The pending row's earlier
+cause, that the earliest sink already sat too late, does not follow from these
+figures. runs/18_late_clock_paths.png draws the clock nets of the release layout
+with the paths to the late groups in green.
+
+The tree change
+---------------
+
+flow/cts_tree.tcl no longer puts fanout buffers below a gate. A gate whose leaf
+buffers do not fit one gate's limits (8 loads, 80 µm, 40 fF) is copied, with the
+same clock, enable and test enable, once for each further group of them, and each
+copy stands at the centre of its group. The tree now has 243 gates, 11 of them
+copies, and no fanout buffers (232 gates and 20 fanout buffers before).
+
+The same stage spreads the tree's cells. Each gate, then each leaf buffer, moves to
+the nearest 3 µm square that holds fewer than two of them (259 of 921 moved, at most
+6.9 µm). The strip of lane 1 where runs/15's detailed route spent over an hour on
+one thread (143.5 to 148.5 by 170.5 to 179.5 µm) now holds 8 tree cells instead of
+22, and the densest 5 µm bin 10 instead of 14.
+
+Both were made from the release run's 8_placed.odb on 8 threads. The clock report
+reads placement estimates at the tree stage, which runs/14 and runs/15 showed to lie
+about 31 to 33 ps above the routed figures at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release tree (runs/14, runs/17)
+     - This tree
+   * - insertion at SS, tree stage (9_cts.odb)
+     - 427.5 ps
+     - 377.5 ps
+   * - skew at SS, tree stage
+     - 106.7 ps
+     - 55.8 ps
+   * - insertion / skew at TT and FF, tree stage
+     - not read
+     - 291.4 / 47.4 ps, 255.9 / 44.9 ps
+   * - clock transition, tree stage (SS)
+     - 78.4 ps, 5 pins over 70
+     - 78.1 ps, 7 pins over 70 (gate clock pins on lane 1's tap)
+   * - setup after the tree's repair / hold buffers
+     - +10.1 ps / 2,141
+     - +11.3 ps / 1,834
+   * - latest network latency at global route (flow report)
+     - 412.6 ps (macro[11] write data)
+     - 361.1 ps (lane 1 x_real[2][15])
+   * - global route: overflow, clock nets that lost the spacing rule
+     - 0, 11
+     - 0, 12
+   * - setup at global route, before and after its repair
+     - -39.1 ps, not recorded
+     - -38.0 ps, -4.0 ps
+   * - trunk nets on M6 and M7 at global route
+     - 99.6% of 13,108.9 µm
+     - 98.8% of 12,946.4 µm
+   * - routed insertion at SS (clock report)
+     - 396.3 ps
+     - not measured
+
+If the routed figures fall by as much as before, the insertion at SS lands near
+345 ps, with little margin. At the tree stage the clock transition on lane 1's gate
+clock pins reads over 70 ps, as it did for the release tree, whose routed maximum
+was 63.9 ps.
+
+The copies change the netlist's clock gates, so sign-off's logic checks were run on
+the tree stage's netlist (9_cts.odb in place of the final database, with the
+synthesized netlist beside it): ``signoff run ... --only equiv`` and ``--only
+rtl,structure,crossings`` gave PASS on each (equiv 6 of 6 items, rtl 6 of 6,
+structure 7 of 7, crossings 2 of 2), both with the note that the comparison holds
+scan_en at 0.
+
+Tree variants that were worse
+-----------------------------
+
+Each was built from the same placed database with one setting changed, and judged on
+9_tree.odb (before the tree's repair) by the clock report at SS. The chosen tree read
+379.0 ps and 55.8 ps there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Insertion / skew at SS (ps)
+     - Why
+   * - leaf span 30 µm and 44 fF (was 40 µm and 48 fF)
+     - 388.3 / 66.0
+     - 851 leaf buffers in place of 632, so gates drive more and are copied more
+       often (20 copies), and 18 pins over 70 ps
+   * - tap buffers for 6 loads within 50 µm (was 8 within 70)
+     - 382.8 / 61.3
+     - no tree pin over 70 ps, but the node above each tap drives more buffers
+   * - gates for 6 loads within 60 µm (was 8 within 80)
+     - 385.1 / 61.9
+     - 43 copies load the tap buffers
+   * - three H-tree levels (8 taps, was 16)
+     - 417.1 / 105.8
+     - tap buffers reach gates far from their tap, 79 pins over 70 ps
+   * - no trunk repeater between root and hub
+     - 379.4 / 55.8
+     - the root's 162 µm wire takes 40.8 ps and 125 ps of transition at the hub
+
+Pins without access points in the ECO route
+-------------------------------------------
+
+The ECO route of runs/16 and runs/17 stopped on DRT-1231 at three pins that the ECO
+did not touch. Each of the three flops stands beside cells that the Vt recovery had
+moved to another Vt, so the first explanation tried was that the router took the
+swapped neighbours for changed cells. The ECO route (flow/eco_route.tcl, 8 threads)
+was run on the release run's 11_recheck.odb, the repaired database before the Vt
+recovery. It stopped in round 2 on the same pin as before:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1612.
+   [INFO DRT-0199]   Number of violations = 767.
+   [ERROR DRT-1231] Pin lane\[1\].solver/x_real\[1\]\[11\]$_DFF_P_/D does not have access point
+
+The Vt swaps are not the cause. The three pins' nets, drivers, wires and stored
+preferred access points are the same in 10_route.odb, 11_recheck.odb and
+11_repaired.odb, and pin access at the start of the ECO route found points for every
+pin (``#stdCellPinNoAp = 0``). The cause is not found, and the stage keeps its
+restart with those pins' nets unrouted.
+
+Trunk share through the ECO route
+---------------------------------
+
+Between the release run's 10_route.odb and 11_eco.odb, 337 of the trunk nets changed
+their wires, although the ECO route unroutes no clock net. Their length on M6 and M7
+fell by 188 µm and their total grew by 52 µm, about 1.5 points of the share. The
+detailed router rips them up where its rounds work on markers nearby. At the
+detailed route itself, 200 of the 1,083 µm that trunk nets have below M6 lie on the
+11 nets that lost the spacing rule at global route, such as core_clk_trunk_0_1_y,
+routed wholly on M5 over 63 µm. Neither is changed yet.
+
+What failed or went unchecked
+-----------------------------
+
+- The new tree has not been detail-routed, so its routed insertion, skew and
+  transition and the router's rounds in the lane 1 strip are not known.
+- Sign-off's logic checks read the copies on the tree stage's netlist only, not on
+  a final one.
+- DRT-1231 is not explained, and the whole run still needs the ECO route's restart.
+- The trunk nets' wires are not kept through the ECO route.

@@ -19,6 +19,9 @@ project's own checks passes but one miss:
   against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
   each recorded in runs/, and it stands in signoff/pending.
 
+The flow at this commit builds a new clock tree (runs/18), which has not been routed,
+so `make signoff` here does not rebuild release 1.0; its commit, d89755e, does.
+
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
 
 The picture is drawn by `make layout-picture` from the final database of runs/16,
@@ -122,23 +125,31 @@ SS.
 Open:
 
 - the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
-  missed 350 and 80 ps; the geometric trunk, now the flow's only tree, reads 396.3
-  ps and 108.7 ps at SS on the release layout and meets at TT and FF, with its
-  clock transition and register pins within their limits;
+  missed 350 and 80 ps; the geometric trunk reads 396.3 ps and 108.7 ps at SS on the
+  release layout and meets at TT and FF, with its clock transition and register pins
+  within their limits. Its late sinks hang one or two fanout buffers below four gates
+  (runs/18). The flow now copies such gates beside their leaf buffers, and its tree
+  reads 377.5 ps and 55.8 ps at SS at the tree stage, on placement estimates that
+  have read 31 to 33 ps above routed figures. It has not been routed;
 - the detailed route spends over an hour in single-thread rounds on one strip of
   lane 1, where ten bank gates and fifteen leaf buffers stand within 5 x 9 µm
-  (runs/15); spreading the tree's cells was judged at global route only. Synthesis
-  to the end of sign-off took about ten hours in the release run (runs/17);
+  (runs/15). The tree stage now spreads the gates and leaf buffers, leaving 8 tree
+  cells in the strip instead of 22 (runs/18), which has not been detail-routed.
+  Synthesis to the end of sign-off took about ten hours in the release run (runs/17);
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
   restarts it in a fresh session with those nets unrouted, at the cost of about 30
-  minutes a restart;
+  minutes a restart. The Vt recovery's swaps beside those pins are not the cause
+  (runs/18), and the cause is not known;
+- the ECO route changes the wires of about a third of the trunk nets, which took
+  their share on M6 and M7 from 92.0% to 90.1% (runs/16, runs/18);
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
   four of them, activity terms or their copies held on or changed, are caught by
   `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
   rsqrt unit's hold path) by no run;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
-  reached from the ports with the project's lanes, so no run covers it
+  reached from the block's ports with the project's lanes. The sequencer's unit test
+  reaches it at the sequencer's ports with lane models of longer latency
   (doc/design_review.rst).
 
 The block is one level, so there is no flat timing across a hierarchy to check.
@@ -151,7 +162,7 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 | rtl/ | SystemVerilog of the block, one module per file |
 | model/ | bit-accurate model, schedule and its checker, accuracy, vector generator |
 | tb/ | top-level testbench, the ports and instance that every bench includes, and the simulation models of the SRAM and clock gate |
-| tests/ | unit tests of the lane and rsqrt unit, test vectors and the checks' bad inputs in tests/cases/ |
+| tests/ | unit tests of the lane, rsqrt unit and sequencer, test vectors and the checks' bad inputs in tests/cases/ |
 | constraints/, grade/ | SDC by mode, the long-life grade |
 | flow/ | synthesis settings and the Tcl stages of the flow, synthesis to GDS and the hand-off views |
 | scripts/ | floorplan check, aged timing, the project's own checks, the views' read-back, the reports, the test command |
