@@ -114,6 +114,9 @@ include scripts/own.mk
 # REPORTS OF THE FINAL LAYOUT
 include scripts/reports.mk
 
+# FORMAL PROOFS OF THE RTL
+include formal/formal.mk
+
 # SIGN-OFF
 # The whole sign-off run (both modes; SS, TT and FF) on the final views, then the project's own checks of what the
 # command does not measure and their failing inputs, then the hand-off views with their read-back and its failing

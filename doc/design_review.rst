@@ -306,12 +306,21 @@ RTL-only probes of make gate-enables.
        copy no longer equals read_run in reset; make gate-enables fails on it
        (tests/cases/gate_enable_capture6_reset_left_out.patch)
    * - 96
-     - lane 2's accumulator enable stuck at 1
-     - would show only if a lane stalled between two MACs of one dot product, which
-       no run does; not proven equivalent
+     - lane 2's accumulator enable stuck at 1, in the load of accumulator_imag only
+     - lanes do stall between two MACs of one dot product (+test=frame_long stalls
+       lanes 1 and 2 on word 9, inside a Gram diagonal, whose D entry keeps only the
+       real part). Proven by SBY (smtbmc with Yices, k-induction at depth 12,
+       formal/accumulator_imag_loaded.sby, make proofs) on the RTL top with the
+       stores and AXI registers cut free: a lane writes accumulator_imag to an X or O
+       entry or a weight only from a dot product whose accumulator loaded in every
+       cycle since its first product. That the mutant then changes no output is
+       reasoned from the RTL, not proven. make proofs-faults fails the property on
+       tests/cases/proof_lane_pause_on_result.patch
    * - 31
      - rsqrt.product[21] stuck at 0 on its hold path
-     - the round stage reads product in the first cycle with run high after its
-       load, and its hold path matters only if run falls while an item is in the
-       pipeline; run holds the requesting lane's busy term, which stays high until
-       the result returns, so no run reaches it. Reasoned from the RTL, not proven
+     - proven by SBY (abc pdr, formal/rsqrt_run_held.sby, make proofs) on the RTL top
+       with the sequencer, stores and AXI registers cut free: run is high in every
+       cycle in which a stage_lanes bit is set, so the round stage reads product only
+       in the cycle after its load. That the mutant then changes no output is
+       reasoned from the RTL, not proven. make proofs-faults fails the property on
+       tests/cases/proof_rsqrt_run_requests_only.patch

@@ -59,6 +59,10 @@ run sequencer-unit bash tests/unit/sequencer_test.sh
 # FOUR-STATE RESET
 run reset-xcheck scripts/reset_xcheck rtl
 
+# FORMAL PROOFS
+run proofs make --no-print-directory proofs
+run proofs-faults make --no-print-directory proofs-faults
+
 # FLOW THROUGH PLACEMENT
 run placed-timing make placed-timing
 run aged-timing make aged-timing

@@ -146,7 +146,10 @@ Open:
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
   four of them, activity terms or their copies held on or changed, are caught by
   `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
-  rsqrt unit's hold path) by no run;
+  rsqrt unit's hold path) by no run. `make proofs` proves with SBY, on the RTL with
+  the stores and AXI registers cut free, the property on which each rests; that the
+  mutant then changes no output is reasoned from the RTL, and sign-off still counts
+  both as survivors;
 - review row L1 (a newer solve waiting for an older one still writing) cannot be
   reached from the block's ports with the project's lanes. The sequencer's unit test
   reaches it at the sequencer's ports with lane models of longer latency
@@ -163,6 +166,7 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 | model/ | bit-accurate model, schedule and its checker, accuracy, vector generator |
 | tb/ | top-level testbench, the ports and instance that every bench includes, and the simulation models of the SRAM and clock gate |
 | tests/ | unit tests of the lane, rsqrt unit and sequencer, test vectors and the checks' bad inputs in tests/cases/ |
+| formal/ | SBY proofs on the RTL, their property modules and their make targets |
 | constraints/, grade/ | SDC by mode, the long-life grade |
 | flow/ | synthesis settings and the Tcl stages of the flow, synthesis to GDS and the hand-off views |
 | scripts/ | floorplan check, aged timing, the project's own checks, the views' read-back, the reports, the test command |
@@ -174,6 +178,7 @@ The block is one level, so there is no flat timing across a hierarchy to check.
 The flow needs OpenROAD, OpenSTA (`sta`) and OpenROAD-flow-scripts (`FLOW_HOME`) with
 the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3
 with NumPy, and the `signoff` command, which is the project's sign-off and is required.
+The proofs need SymbiYosys (`sby`) with Yices and Yosys's ABC.
 Only `SIGNOFF PASS` from `signoff run signoff/mmse_solver.toml` counts as signed off.
 
 ## Building and signing off
@@ -231,3 +236,7 @@ placement with placed and aged timing, the floorplan check and its failing input
 `signoff run --early` on the placed database, and scan shift and SLVT share on the
 placed netlist. It ends with a line `checks: N passed, M failed` and takes about 30
 minutes on 15 cores. Results go to build/, which starts empty.
+
+`make proofs` runs the SBY proofs of formal/ in about ten seconds, and `make
+proofs-faults` runs each on an RTL copy patched from tests/cases/, where it must fail
+with a counterexample (under a minute). `make check` runs both.
