@@ -907,6 +907,12 @@ We build the tree as follows.
   below the gate. Ungated registers and the SRAMs get a stand-in buffer at the tap
   in place of a gate, so that they sit as deep as gated ones. No register or SRAM
   clock pin is on a net that drives buffers or gates.
+* A gate drives at most 8 leaf buffers within 80 µm. Where its registers need more,
+  the gate is copied, with the same enable and test enable, beside each further
+  group of leaf buffers, so that no buffer stands between a gate and its leaf
+  buffers. Gates and leaf buffers then move to the nearest 3 µm square that holds
+  fewer than two of them, since gates of registers that share one part of a lane
+  would otherwise stand at one point.
 * axi_clk has one tap at the centre of its loads. Its trunk has as many stages as
   the core trunk's, along a path stretched until its tap's arrival meets the mean
   of the core taps.
@@ -942,7 +948,10 @@ ungated tap, at 464.2 ps.
      - 325 (cap 350)
 
 The trial misses the budget by about 140 ps at its latest sink, so the tree is not
-yet built to this plan. It is still the flow's tree (flow/cts_tree.tcl), because at
+yet built to this plan. On the release layout (runs/17) the insertion was 396.3 ps,
+and its late sinks hung one or two fanout buffers below four gates. With the gates
+copied in their place, the tree stage reads 377.5 ps and 55.8 ps of skew on
+placement estimates (runs/18), which have read 31 to 33 ps above routed figures. It is still the flow's tree (flow/cts_tree.tcl), because at
 global route it met the trunk share (90.3%) and came within 3.9 ps of setup, where
 the stock-based tree of runs/03, since removed from the flow, stayed at
 -41.3 ps behind its balancing chains (runs/09). With the
