@@ -951,7 +951,8 @@ The trial misses the budget by about 140 ps at its latest sink, so the tree is n
 yet built to this plan. On the release layout (runs/17) the insertion was 396.3 ps,
 and its late sinks hung one or two fanout buffers below four gates. With the gates
 copied in their place, the tree stage reads 377.5 ps and 55.8 ps of skew on
-placement estimates (runs/18), which have read 31 to 33 ps above routed figures. It is still the flow's tree (flow/cts_tree.tcl), because at
+placement estimates, and the detailed route 348.8 ps and 61.6 ps before the ECO
+(runs/18). It is still the flow's tree (flow/cts_tree.tcl), because at
 global route it met the trunk share (90.3%) and came within 3.9 ps of setup, where
 the stock-based tree of runs/03, since removed from the flow, stayed at
 -41.3 ps behind its balancing chains (runs/09). With the

@@ -4,8 +4,10 @@ Late tail of the clock tree
 The clock report at SS is the one own check that release 1.0 misses (insertion
 396.3 ps against 350, skew 108.7 ps against 80, runs/17). This run measures where
 the late sinks sit on the release layout, changes the tree stage at that cause, and
-judges the new tree at the tree stage and at global route. It also tests one
-explanation of the ECO route's stops on DRT-1231, which did not hold.
+judges the new tree at the tree stage, at global route and on its detailed route,
+made from the release run's placement. It also tests one explanation of the ECO
+route's stops on DRT-1231, which did not hold. The ECO stage has not been run on the
+new route.
 
 Sinks of the release layout
 ---------------------------
@@ -141,14 +143,82 @@ about 31 to 33 ps above the routed figures at SS.
    * - trunk nets on M6 and M7 at global route
      - 99.6% of 13,108.9 µm
      - 98.8% of 12,946.4 µm
-   * - routed insertion at SS (clock report)
-     - 396.3 ps
-     - not measured
 
-If the routed figures fall by as much as before, the insertion at SS lands near
-345 ps, with little margin. At the tree stage the clock transition on lane 1's gate
-clock pins reads over 70 ps, as it did for the release tree, whose routed maximum
-was 63.9 ps.
+The route of the new tree
+-------------------------
+
+``make route BACKEND_THREADS=12`` routed the new tree's 9_cts.odb. The detailed
+route ended with no violation after 17 rounds in 1 h 51 min, where runs/15 and
+runs/17 needed 4 h 2 min and left one marker for the ECO. No round ran on one
+thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Violations after the round
+     - Time of the round (min)
+   * - 0 to 3
+     - 48,626, 12,391, 11,112, 1,871
+     - 16.8, 20.0, 13.8, 10.1
+   * - 4 to 10
+     - 884, 485, 324, 232, 188, 118, 25
+     - 5.5, 4.1, 3.8, 3.4, 4.6, 4.1, 3.0
+   * - 11 to 16
+     - 23, 23, 1, 1, 1, 0
+     - 5.3, 5.4, 6.7, 0.6, 0.6, 2.4
+
+The 25 markers after round 10 still lay in lane 1's strip (144.9 to 147.1 by
+170.9 to 181.2 µm). Its 3 x 11 µm holds 198 cells at 80% fill, nearly all of them
+lane 1's operand-select logic (36 OA211x2, 35 NAND2x1, 22 AO21x1) and 34 repair
+buffers, with 6 gates and no leaf buffer. The first rounds ran on a machine shared
+with two one-thread DRC runs, stopped at round 2.
+
+Its clock report, with parasitics extracted from the routed wires (10_route.odb,
+before the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Insertion (ps)
+     - Skew (ps)
+     - Largest clock transition (ps)
+     - Verdict
+   * - SS, func and shift
+     - 348.8
+     - 61.6
+     - 66.1
+     - PASS
+   * - TT, func
+     - 267.1
+     - 49.2
+     - 63.5 at lane[2].solver/w_data[350]
+     - FAIL, 7 register clock pins over 60 ps
+   * - FF, func
+     - 233.7
+     - 47.1
+     - 64.5
+     - PASS
+
+At SS every sink arrives between 287.2 and 348.8 ps (10 ps bins from 280:
+9, 406, 2,390, 2,582, 3,362, 1,761, 161). The latest is the lane 1 leaf of 18
+registers in 18.9 x 20.5 µm with 80.3 µm of wire, whose last sink sees 17.3 ps of
+wire delay after its buffer. The weight store's write data registers, the release
+layout's latest, now end at 344.6 ps. The 1.2 ps left under the cap at SS is less
+than the release ECO added (394.6 to 396.3 ps), and the seven register pins over
+60 ps at TT are two leaves of lane 2's weight output registers (32 sinks each). Both
+are leaf wire, which the next tree change has to bound without loading the gates
+more, as the 30 µm leaf span did.
+
+On the same routed database, trunk nets hold 91.1% of 12,122.5 µm on M6 and M7
+(runs/15: 92.0%). If the ECO route takes the 1.5 points from it that it took in
+runs/17, the share ends under 90%. Timing, from the stage's own corner sessions on
+the extraction (setup at SS with the grade, before any ECO repair): SS setup
+-25.2 ps on 16 endpoints, all in lane 1's operand sums (runs/15: -6.4 ps), hold
++15.8 / +10.2 / +0.1 ps at SS / TT / FF, and 57, 5 and 14 pins over the slew limit
+at SS, TT and FF. The worst path runs from an ungated register through four repair
+buffers into the strip's select logic.
 
 The copies change the netlist's clock gates, so sign-off's logic checks were run on
 the tree stage's netlist (9_cts.odb in place of the final database, with the
@@ -223,8 +293,12 @@ routed wholly on M5 over 63 µm. Neither is changed yet.
 What failed or went unchecked
 -----------------------------
 
-- The new tree has not been detail-routed, so its routed insertion, skew and
-  transition and the router's rounds in the lane 1 strip are not known.
+- The ECO stage has not been run on the new route, so its final insertion, trunk
+  share, setup and the ECO route's own stops are not known. Before the ECO, TT fails
+  on 7 register clock pins over 60 ps, and the SS insertion has 1.2 ps of margin.
+- Sign-off's DRC with two other seeds on the release layout (``--only drc --seed 2``
+  and ``--seed 3``) was started and stopped after about 50 windows each, to give
+  the route its cores. It has no verdict.
 - Sign-off's logic checks read the copies on the tree stage's netlist only, not on
   a final one.
 - DRT-1231 is not explained, and the whole run still needs the ECO route's restart.

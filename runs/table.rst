@@ -190,12 +190,12 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 12,804
    * - :doc:`18_clock_tail`
-     - global route of a tree with copied gates and spread tree cells, from runs/17's placement
+     - detailed route of a tree with copied gates and spread tree cells, from runs/17's placement, before the ECO
      - 3
      - 84,791 (synthesis)
-     - -4.0
-     - -8.2
-     - -5.3 (global route)
+     - -25.2
+     - not read
+     - +15.8 (SS), +0.1 (FF)
      - 0
-     - -
+     - 0
      - 13,138 (global route)

@@ -19,8 +19,9 @@ project's own checks passes but one miss:
   against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
   each recorded in runs/, and it stands in signoff/pending.
 
-The flow at this commit builds a new clock tree (runs/18), which has not been routed,
-so `make signoff` here does not rebuild release 1.0; its commit, d89755e, does.
+The flow at this commit builds a new clock tree (runs/18), which has been routed but
+has not been through the ECO stage or sign-off, so `make signoff` here does not
+rebuild release 1.0; its commit, d89755e, does.
 
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
 
@@ -128,14 +129,16 @@ Open:
   missed 350 and 80 ps; the geometric trunk reads 396.3 ps and 108.7 ps at SS on the
   release layout and meets at TT and FF, with its clock transition and register pins
   within their limits. Its late sinks hang one or two fanout buffers below four gates
-  (runs/18). The flow now copies such gates beside their leaf buffers, and its tree
-  reads 377.5 ps and 55.8 ps at SS at the tree stage, on placement estimates that
-  have read 31 to 33 ps above routed figures. It has not been routed;
+  (runs/18). The flow now copies such gates beside their leaf buffers. Its detailed
+  route, before the ECO stage, reads 348.8 ps and 61.6 ps at SS, but 7 register
+  clock pins at 60.9 to 63.5 ps of transition at TT against 60, and the ECO stage
+  has not been run on it;
 - the detailed route spends over an hour in single-thread rounds on one strip of
   lane 1, where ten bank gates and fifteen leaf buffers stand within 5 x 9 µm
   (runs/15). The tree stage now spreads the gates and leaf buffers, leaving 8 tree
-  cells in the strip instead of 22 (runs/18), which has not been detail-routed.
-  Synthesis to the end of sign-off took about ten hours in the release run (runs/17);
+  cells in the strip instead of 22, and the detailed route of the new tree took
+  1 h 51 min with no violation left, against 4 h 2 min (runs/18). Synthesis to the
+  end of sign-off took about ten hours in the release run (runs/17);
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
   restarts it in a fresh session with those nets unrouted, at the cost of about 30
