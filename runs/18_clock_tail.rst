@@ -5,9 +5,8 @@ The clock report at SS is the one own check that release 1.0 misses (insertion
 396.3 ps against 350, skew 108.7 ps against 80, runs/17). This run measures where
 the late sinks sit on the release layout, changes the tree stage at that cause, and
 judges the new tree at the tree stage, at global route and on its detailed route,
-made from the release run's placement. It also tests one explanation of the ECO
-route's stops on DRT-1231, which did not hold. The ECO stage has not been run on the
-new route.
+made from the release run's placement, and runs the ECO's repair on that route. It
+also tests one explanation of the ECO route's stops on DRT-1231, which did not hold.
 
 Sinks of the release layout
 ---------------------------
@@ -227,6 +226,24 @@ rtl,structure,crossings`` gave PASS on each (equiv 6 of 6 items, rtl 6 of 6,
 structure 7 of 7, crossings 2 of 2), both with the note that the comparison holds
 scan_en at 0.
 
+ECO repair of the new route
+---------------------------
+
+``make eco-repair`` (8 threads, 52.5 min, beside a CI run) repaired the routed
+database. The SS session changed 50 nets and took setup from -25.2 to +8.7 ps and
+the SS slew misses from 57 to 0, and the FF session added 5 hold buffers (the
+release run's ECO changed thousands of nets). The Vt recovery took the SLVT share
+from 15.8% to 3.8% and SS leakage of the standard cells from 1.661 to 0.807 mW. The
+repaired database reads, with placement estimates on the changed nets:
+
+.. code-block:: text
+
+   SS setup worst      8.7 ps, 0 endpoints below 0
+   SS hold  worst     20.6 ps, 0 endpoints below 0
+   TT hold  worst     15.5 ps, 0 endpoints below 0
+   FF hold  worst      5.0 ps, 0 endpoints below 0
+   SS, TT, FF slew  0 pins over
+
 Tree variants that were worse
 -----------------------------
 
@@ -293,8 +310,8 @@ routed wholly on M5 over 63 µm. Neither is changed yet.
 What failed or went unchecked
 -----------------------------
 
-- The ECO stage has not been run on the new route, so its final insertion, trunk
-  share, setup and the ECO route's own stops are not known. Before the ECO, TT fails
+- The ECO route has not been run to its end on the new route, so the final
+  insertion, trunk share and setup and the ECO route's own stops are not known. Before the ECO, TT fails
   on 7 register clock pins over 60 ps, and the SS insertion has 1.2 ps of margin.
 - Sign-off's DRC with two other seeds on the release layout (``--only drc --seed 2``
   and ``--seed 3``) was started and stopped after about 50 windows each, to give
