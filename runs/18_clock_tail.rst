@@ -293,8 +293,22 @@ recovery. It stopped in round 2 on the same pin as before:
 The Vt swaps are not the cause. The three pins' nets, drivers, wires and stored
 preferred access points are the same in 10_route.odb, 11_recheck.odb and
 11_repaired.odb, and pin access at the start of the ECO route found points for every
-pin (``#stdCellPinNoAp = 0``). The cause is not found, and the stage keeps its
-restart with those pins' nets unrouted.
+pin (``#stdCellPinNoAp = 0``).
+
+The ECO route of the new tree's repaired database (``make eco``, 8 threads) then
+stopped in round 1 on another pin of the same kind, the scan enable of a combiner
+output register, whose net (scan_en_tree_0_964_y) the repair had not changed:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1554.
+   [ERROR DRT-1231] Pin weight_store/comb_data\[351\]$_DFF_P_/SE does not have access point
+
+So the stop is not tied to the three pins or their neighbourhood. Each of the four
+pins is a D, SI or SE pin of an SDFHx1 flop on a net that kept its wires. The cause
+is not found, and the stage keeps its restart with the reported pins' nets unrouted.
+Its second session was running when this record was written, and it was stopped
+with the working session.
 
 Trunk share through the ECO route
 ---------------------------------
@@ -311,7 +325,7 @@ What failed or went unchecked
 -----------------------------
 
 - The ECO route has not been run to its end on the new route, so the final
-  insertion, trunk share and setup and the ECO route's own stops are not known. Before the ECO, TT fails
+  insertion, trunk share and setup are not known. Before the ECO, TT fails
   on 7 register clock pins over 60 ps, and the SS insertion has 1.2 ps of margin.
 - Sign-off's DRC with two other seeds on the release layout (``--only drc --seed 2``
   and ``--seed 3``) was started and stopped after about 50 windows each, to give

@@ -19,9 +19,9 @@ project's own checks passes but one miss:
   against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
   each recorded in runs/, and it stands in signoff/pending.
 
-The flow at this commit builds a new clock tree (runs/18), which has been routed but
-has not been through the ECO stage or sign-off, so `make signoff` here does not
-rebuild release 1.0; its commit, d89755e, does.
+The flow at this commit builds a new clock tree (runs/18). It has been routed and
+repaired, but its ECO route and sign-off have not been run, so `make signoff` here
+does not rebuild release 1.0; its commit, d89755e, does.
 
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
 
@@ -131,8 +131,9 @@ Open:
   within their limits. Its late sinks hang one or two fanout buffers below four gates
   (runs/18). The flow now copies such gates beside their leaf buffers. Its detailed
   route, before the ECO stage, reads 348.8 ps and 61.6 ps at SS, but 7 register
-  clock pins at 60.9 to 63.5 ps of transition at TT against 60, and the ECO stage
-  has not been run on it;
+  clock pins at 60.9 to 63.5 ps of transition at TT against 60. The ECO's repair of
+  it passes setup and hold with placement estimates, and its ECO route has not been
+  run to the end;
 - the detailed route spends over an hour in single-thread rounds on one strip of
   lane 1, where ten bank gates and fifteen leaf buffers stand within 5 x 9 µm
   (runs/15). The tree stage now spreads the gates and leaf buffers, leaving 8 tree
@@ -142,8 +143,9 @@ Open:
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
   restarts it in a fresh session with those nets unrouted, at the cost of about 30
-  minutes a restart. The Vt recovery's swaps beside those pins are not the cause
-  (runs/18), and the cause is not known;
+  minutes a restart. The ECO route of the new tree stopped so on a fourth pin, also
+  of a scan flop on an untouched net, and the Vt recovery's swaps are not the cause
+  (runs/18). The cause is not known;
 - the ECO route changes the wires of about a third of the trunk nets, which took
   their share on M6 and M7 from 92.0% to 90.1% (runs/16, runs/18);
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
