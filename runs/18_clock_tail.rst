@@ -304,11 +304,12 @@ output register, whose net (scan_en_tree_0_964_y) the repair had not changed:
    [INFO DRT-0199]   Number of violations = 1554.
    [ERROR DRT-1231] Pin weight_store/comb_data\[351\]$_DFF_P_/SE does not have access point
 
-So the stop is not tied to the three pins or their neighbourhood. Each of the four
-pins is a D, SI or SE pin of an SDFHx1 flop on a net that kept its wires. The cause
-is not found, and the stage keeps its restart with the reported pins' nets unrouted.
-Its second session was running when this record was written, and it was stopped
-with the working session.
+Its second session, with that pin's net unrouted, stopped in round 1 on a fifth pin,
+the scan input of sequencer/solve_cycles[22]. So the stop is not tied to the three
+pins or their neighbourhood. Each of the five pins is a D, SI or SE pin of an SDFHx1
+flop on a net that kept its wires. The cause is not found, and the stage keeps its
+restart with the reported pins' nets unrouted. The third session was stopped with
+the working session, and build/flow/11_route_pins.txt keeps both pins for the next.
 
 Trunk share through the ECO route
 ---------------------------------

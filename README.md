@@ -143,8 +143,8 @@ Open:
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
   restarts it in a fresh session with those nets unrouted, at the cost of about 30
-  minutes a restart. The ECO route of the new tree stopped so on a fourth pin, also
-  of a scan flop on an untouched net, and the Vt recovery's swaps are not the cause
+  minutes a restart. The ECO route of the new tree stopped so twice more, on other
+  scan-flop pins of untouched nets, and the Vt recovery's swaps are not the cause
   (runs/18). The cause is not known;
 - the ECO route changes the wires of about a third of the trunk nets, which took
   their share on M6 and M7 from 92.0% to 90.1% (runs/16, runs/18);
