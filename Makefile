@@ -118,23 +118,35 @@ include scripts/reports.mk
 include formal/formal.mk
 
 # SIGN-OFF
-# The whole sign-off run (both modes; SS, TT and FF) on the final views, then the project's own checks of what the
-# command does not measure and their failing inputs, then the hand-off views with their read-back and its failing
-# inputs. All run to the end, and make fails if any fails.
+# The whole sign-off run (both modes; SS, TT and FF) on the final views, beside two other lanes: the project's own
+# checks of what the command does not measure with their failing inputs, and the hand-off views with their read-back
+# and its failing inputs. The three lanes read the final views and write folders of their own, and run side by side
+# (8, 4 and 2 threads); each runs to the end, and make fails if any fails.
 SIGNOFF_OUT := build/signoff/mmse_solver
+SIGNOFF_THREADS ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, --release applies the release bars.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-only
+.PHONY: signoff signoff-only signoff-run own-lane views-lane
 signoff: backend
 	$(MAKE) --no-print-directory signoff-only
 
 signoff-only:
 	mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory -k -j3 signoff-run own-lane views-lane
+
+signoff-run:
+	mkdir -p $(LOGS)
+	signoff run signoff/mmse_solver.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | \
+		tee $(LOGS)/signoff.log
+
+own-lane:
 	status=0; \
-	signoff run signoff/mmse_solver.toml -j $(BACKEND_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) 2>&1 | tee $(LOGS)/signoff.log \
-		|| status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-faults || status=1; \
+	exit $$status
+
+views-lane:
+	status=0; \
 	$(MAKE) --no-print-directory -j2 views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory views-faults || status=1; \

@@ -27,22 +27,36 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fil
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/10_route.log
 
 # ECO
-# Slew, setup and hold repair on the extracted routed layout, one corner to a session, saved as 11_repaired.odb, then
-# an incremental route of the changed nets. The two are stages of their own, so a stopped route restarts from the
-# repaired database. ECO_POWER=0 leaves out the Vt recovery session that follows the repair.
+# ECO_MODE=swap (the default): slew and setup repair by Vt swaps on the extracted routed layout, and the Vt recovery,
+# one SS session each (flow/eco_vt.tcl, flow/eco_power.tcl). No cell changes its footprint and no net its pins, so
+# 11_eco.odb keeps every wire of 10_route.odb and needs no new route. ECO_MODE=route: slew, setup and hold repair with
+# buffers and resizing, one corner to a session, saved as 11_repaired.odb, then an incremental route of the changed
+# nets, each a stage of its own so that a stopped route restarts from the repaired database. ECO_POWER=0 leaves out
+# the Vt recovery in both.
+ECO_MODE ?= swap
+ECO_SWAP_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_vt.tcl flow/vt_swaps.tcl \
+	flow/eco_power.tcl flow/eco_report.tcl
 ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/eco_hold.tcl \
 	flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
 ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_extract.tcl \
-	flow/eco_session.tcl flow/eco_slew.tcl flow/eco_report.tcl
+	flow/eco_session.tcl flow/eco_slew.tcl flow/vt_swaps.tcl flow/eco_report.tcl
+eco: $(BUILD)/11_eco.odb
+ifeq ($(ECO_MODE),route)
 eco-repair: $(BUILD)/11_repaired.odb
 $(BUILD)/11_repaired.odb: $(call content,$(BUILD)/10_route.odb $(ECO_REPAIR_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_REPAIR_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_repair.log
+	ECO_MODE=route ECO_REPAIR_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_repair.log
 
-eco: $(BUILD)/11_eco.odb
 $(BUILD)/11_eco.odb: $(call content,$(BUILD)/11_repaired.odb $(ECO_ROUTE_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_ROUTE_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	ECO_MODE=route ECO_ROUTE_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+else ifeq ($(ECO_MODE),swap)
+$(BUILD)/11_eco.odb: $(call content,$(BUILD)/10_route.odb $(ECO_SWAP_SCRIPTS) $(TIMED))
+	mkdir -p $(LOGS) $(REPORTS)
+	ECO_MODE=swap BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+else
+$(error ECO_MODE must be swap or route, not $(ECO_MODE))
+endif
 
 # HOLD BUFFERS
 # The hold repair's buffers in a database, counted with their area by what they delay: paths from input ports, scan

@@ -178,8 +178,12 @@ puts "$port_buffers input ports buffered"
 # transition under 70 ps at SS. Every gate drives leaf buffers, as a stand-in buffer does for the sinks that no gate
 # clocks, so that every register and SRAM sits one gate and one leaf buffer below a tap. A gate whose loads are too
 # many or too spread is copied (below). A tap takes as many buffers in parallel as its loads need.
+# A leaf holds at most 20 sinks and 40 fF. Leaf nets route as signals on M2 to M4, whose resistance, not the buffer,
+# sets the far sinks' transition: a leaf of 32 registers in 11 x 13 um read 17.3 ps at its buffer and 63.5 ps at its
+# last sink at TT on runs/18's routed layout. With these limits, the largest register clock transition at global
+# route fell from 68.5 to 41.2 ps at SS and the latest sink from 361.1 to 358.2 ps (runs/19).
 set leaf_master BUFx16f_ASAP7_75t_L
-set leaf_limits {40 40 48}
+set leaf_limits {20 40 40}
 set gate_limits {8 80 40}
 set standin_master BUFx12f_ASAP7_75t_L
 set tap_limits {8 70 45}

@@ -28,6 +28,31 @@ proc corner_reports {database spef name} {
     }
 }
 
+# VT ECO
+# The default ECO (ECO_MODE=swap) changes no cell's footprint and no net, so the routed layout keeps every wire and
+# needs no new route: an SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl), and the Vt recovery follows
+# it (flow/eco_power.tcl, left out with ECO_POWER=0). Hold is judged by the corner reports and by sign-off, not
+# repaired. ECO_MODE=route is the repair with buffers and resizing below, whose detailed route took as long as the
+# first one and stopped on pins without access points (DRT-1231) in several sessions.
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
+if {$mode ni {swap route}} {
+    error "ECO_MODE must be swap or route, not $mode"
+}
+if {$mode eq "swap"} {
+    extract $build/10_route.odb $build/11_route.spef
+    session vt flow/eco_vt.tcl ECO_STEP=vt ECO_CORNER=SS ECO_INPUT=$build/10_route.odb ECO_SPEF=$build/11_route.spef \
+        ECO_SWAP_OUTPUT=$build/11_vt.odb
+    if {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"} {
+        session power flow/eco_power.tcl ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb \
+            ECO_SPEF=$build/11_route.spef ECO_SWAP_OUTPUT=$build/11_eco.odb
+    } else {
+        file copy -force $build/11_vt.odb $build/11_eco.odb
+    }
+    corner_reports $build/11_eco.odb $build/11_route.spef eco
+    puts [join $sessions \n]
+    exit
+}
+
 if {![info exists ::env(ECO_ROUTE_ONLY)]} {
     # REPAIR
     # SS repairs slew, setup and hold with the grade's aging in place, TT and FF hold alone. The last SS session

@@ -5,7 +5,10 @@ corner_report $build/reports/11_${step}_before.rpt
 # The global router reroutes every net of a cell whose master changes while its incremental mode is open, and takes
 # away the net's wires, a Vt swap's too: a first run of this session wrote 51,140 nets with wires of 109,131, where
 # its input had 106,879, and read afresh it was at -72.6 ps at SS. No net changes here, so the mode is closed first.
-global_route -end_incremental
+# A swap-only session (ECO_SWAP_OUTPUT) never opens it.
+if {!$swap_only} {
+    global_route -end_incremental
+}
 set wired_before 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -364,4 +367,4 @@ if {$changed > 0 || $wired_after != $wired_before} {
     error "$step: the swaps changed $changed nets and left $wired_after nets with wires of $wired_before"
 }
 corner_report $build/reports/11_$step.rpt
-write_db $::env(ECO_OUTPUT)
+write_db [expr {$swap_only ? $::env(ECO_SWAP_OUTPUT) : $::env(ECO_OUTPUT)}]

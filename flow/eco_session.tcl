@@ -51,12 +51,19 @@ proc net_signatures {} {
 }
 
 # EDITS
-# A session that writes a database notes each cell's master and each net's pins before it edits. Fill comes out and
-# the incremental global route starts ahead of the parasitics: after them, the estimator stops the first repair as
-# inconsistent (EST-0104).
-if {[info exists ::env(ECO_OUTPUT)]} {
-    remove_fillers
-    global_route -start_incremental
+# A session that writes a database notes each cell's master and each net's pins before it edits. In a session that
+# adds or resizes cells (ECO_OUTPUT), fill comes out and the incremental global route starts ahead of the parasitics:
+# after them, the estimator stops the first repair as inconsistent (EST-0104). A session that only swaps Vt
+# (ECO_SWAP_OUTPUT) keeps the fill and every wire, and opens no incremental route.
+set swap_only [info exists ::env(ECO_SWAP_OUTPUT)]
+if {$swap_only && [info exists ::env(ECO_OUTPUT)]} {
+    error "ECO_OUTPUT and ECO_SWAP_OUTPUT are both set"
+}
+if {[info exists ::env(ECO_OUTPUT)] || $swap_only} {
+    if {!$swap_only} {
+        remove_fillers
+        global_route -start_incremental
+    }
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [footprint [$inst getMaster]]

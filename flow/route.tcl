@@ -60,9 +60,12 @@ report_worst_slack -max
 report_worst_slack -min
 # Setup is judged with the shift enable held low, as in the clock tree stage. Hold was repaired after the tree and
 # is left to sign-off here: at global route each hold round took over half an hour.
+# Slew is repaired to 20% under the limit: the routed wires of long nets read slower than the global route's, and on
+# runs/18's routed layout 9 pins stood up to 18 ps over 150 ps at SS (port buffers' inputs, gate copies' test enable),
+# which the Vt ECO cannot mend.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 30 -max_passes 4
 
 # Every cell on a trunk net stays where it is while the repair's cells are legalized. A trunk net that the
