@@ -29,14 +29,25 @@ proc corner_reports {database spef name} {
 }
 
 # VT ECO
-# The default ECO (ECO_MODE=swap) changes no cell's footprint and no net, so the routed layout keeps every wire and
-# needs no new route: an SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl), and the Vt recovery follows
-# it (flow/eco_power.tcl, left out with ECO_POWER=0). Hold is judged by the corner reports and by sign-off, not
-# repaired. ECO_MODE=route is the repair with buffers and resizing below, whose detailed route took as long as the
-# first one and stopped on pins without access points (DRT-1231) in several sessions.
+# The default ECO (ECO_MODE=swap) first changes only the Vt of cells, which keeps every wire of the routed layout: an
+# SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl), and the Vt recovery follows it (flow/eco_power.tcl,
+# left out with ECO_POWER=0). Hold is judged by the corner reports and by sign-off, not repaired. Where pins stay over
+# the slew limit at SS, their nets get buffers (flow/eco_buffer.tcl); where the routing stage left markers, or buffers
+# were added, the changed and marked nets are routed again (ECO ROUTE, below); otherwise no route runs. ECO_MODE=route
+# is the repair with buffers and resizing below, whose detailed route took as long as the first one and stopped on
+# pins without access points (DRT-1231) in several sessions.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
 if {$mode ni {swap route}} {
     error "ECO_MODE must be swap or route, not $mode"
+}
+proc router_markers {report} {
+    if {![file exists $report]} {
+        error "no router report $report"
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
 }
 if {$mode eq "swap"} {
     extract $build/10_route.odb $build/11_route.spef
@@ -44,16 +55,38 @@ if {$mode eq "swap"} {
         ECO_SWAP_OUTPUT=$build/11_vt.odb
     if {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"} {
         session power flow/eco_power.tcl ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb \
-            ECO_SPEF=$build/11_route.spef ECO_SWAP_OUTPUT=$build/11_eco.odb
+            ECO_SPEF=$build/11_route.spef ECO_SWAP_OUTPUT=$build/11_swapped.odb
+        set swapped_report $build/reports/11_power.rpt
     } else {
-        file copy -force $build/11_vt.odb $build/11_eco.odb
+        file copy -force $build/11_vt.odb $build/11_swapped.odb
+        set swapped_report $build/reports/11_vt.rpt
     }
-    corner_reports $build/11_eco.odb $build/11_route.spef eco
-    puts [join $sessions \n]
-    exit
+    # Pins still over the slew limit at SS get buffers in a session of their own (flow/eco_buffer.tcl).
+    set channel [open $swapped_report]
+    set report [read $channel]
+    close $channel
+    if {![regexp -line {^SS slew\s+(\d+) pins over} $report -> slew_pins]} {
+        error "no slew count in the Vt ECO's report"
+    }
+    set route_input $build/11_swapped.odb
+    if {$slew_pins > 0} {
+        session buffer flow/eco_buffer.tcl ECO_STEP=buffer ECO_CORNER=SS ECO_INPUT=$build/11_swapped.odb \
+            ECO_SPEF=$build/11_route.spef ECO_OUTPUT=$build/11_buffered.odb
+        set route_input $build/11_buffered.odb
+    }
+    set markers [router_markers $build/reports/10_route_drc.rpt]
+    if {$markers == 0 && $slew_pins == 0} {
+        file copy -force $build/11_swapped.odb $build/11_eco.odb
+        corner_reports $build/11_eco.odb $build/11_route.spef eco
+        puts [join $sessions \n]
+        exit
+    }
+    puts "the routing stage left $markers markers, the Vt ECO $slew_pins pins over the slew limit: an ECO route follows"
+} else {
+    set route_input $build/11_repaired.odb
 }
 
-if {![info exists ::env(ECO_ROUTE_ONLY)]} {
+if {$mode eq "route" && ![info exists ::env(ECO_ROUTE_ONLY)]} {
     # REPAIR
     # SS repairs slew, setup and hold with the grade's aging in place, TT and FF hold alone. The last SS session
     # judges setup again after the hold buffers.
@@ -91,16 +124,16 @@ if {![info exists ::env(ECO_ROUTE_ONLY)]} {
 # ECO ROUTE
 # flow/eco_route.tcl routes in a session of its own. The router can stop on a pin that has lost its access points, on
 # a net that the ECO did not touch (DRT-1231, a scan input of a weight-store flop on runs/11's layout, in round 2), and
-# a retry in the same session starts from a damaged database. The session is then started again from
-# 11_repaired.odb with the nets of every pin so reported unrouted first, at most six times. ECO_ROUTE_PINS may name
-# such pins, separated by spaces, from an earlier run of the stage on the same repaired database.
+# a retry in the same session starts from a damaged database. The session is then started again from its input
+# (11_repaired.odb, or 11_swapped.odb in the Vt ECO) with the nets of every pin so reported unrouted first, at most six
+# times. ECO_ROUTE_PINS may name such pins, separated by spaces, from an earlier run of the stage on the same input.
 # Pin names hold backslashes, so the names are split on spaces, never read as a Tcl list.
 set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] : {}}]
 
-# The pins that a stopped session reported stand in 11_route_pins.txt under the repaired database's checksum, so a
-# stage that was itself stopped starts again with them. A file of another repaired database is not read.
+# The pins that a stopped session reported stand in 11_route_pins.txt under the input database's checksum, so a
+# stage that was itself stopped starts again with them. A file of another input database is not read.
 set pin_file $build/11_route_pins.txt
-set repaired_sum [lindex [exec md5sum $build/11_repaired.odb] 0]
+set repaired_sum [lindex [exec md5sum $route_input] 0]
 if {[file exists $pin_file]} {
     set channel [open $pin_file]
     set known [regexp -all -inline {\S+} [read $channel]]
@@ -116,7 +149,8 @@ if {[file exists $pin_file]} {
 }
 
 for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {session route_$attempt flow/eco_route.tcl ECO_ROUTE_PINS=[join $pins " "]} error]
+    set failed [catch {session route_$attempt flow/eco_route.tcl ECO_ROUTE_INPUT=$route_input \
+        ECO_ROUTE_PINS=[join $pins " "]} error]
     if {!$failed} break
     set channel [open $build/logs/11_route_$attempt.log]
     set log [read $channel]

@@ -6,8 +6,11 @@
 # die, from round 10 to round 20.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 
-read_db $build/11_repaired.odb
+# ECO_ROUTE_INPUT names the database to route, 11_repaired.odb by default. Fill comes out first, since a database of
+# the Vt ECO keeps the routing stage's fill, and goes back after the route.
+read_db [expr {[info exists ::env(ECO_ROUTE_INPUT)] ? $::env(ECO_ROUTE_INPUT) : "$build/11_repaired.odb"}]
 set block [ord::get_db_block]
+remove_fillers
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal M2-M7 -clock M6-M7
 
