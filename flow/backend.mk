@@ -29,15 +29,16 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fil
 # ECO
 # ECO_MODE=swap (the default): slew and setup repair by Vt swaps on the extracted routed layout, and the Vt recovery,
 # one SS session each (flow/eco_vt.tcl, flow/eco_power.tcl). No cell changes its footprint and no net its pins, so
-# 11_eco.odb keeps every wire of 10_route.odb; only where the routing stage left markers are their nets routed again
-# (flow/eco_route.tcl). ECO_MODE=route: slew, setup and hold repair with
+# 11_eco.odb keeps every wire of 10_route.odb. Sessions at SS, TT and FF then add buffers for slew and hold where the
+# swaps leave misses; only where they did, or the routing stage left markers, are the changed and marked nets routed
+# again (flow/eco_route.tcl). ECO_MODE=route: slew, setup and hold repair with
 # buffers and resizing, one corner to a session, saved as 11_repaired.odb, then an incremental route of the changed
 # nets, each a stage of its own so that a stopped route restarts from the repaired database. ECO_POWER=0 leaves out
 # the Vt recovery in both.
 ECO_MODE ?= swap
 ECO_SWAP_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_vt.tcl flow/vt_swaps.tcl \
-	flow/eco_power.tcl flow/eco_report.tcl flow/eco_buffer.tcl flow/slew_buffers.tcl flow/eco_route.tcl flow/fill.tcl \
-	flow/macro_edges.tcl flow/eco_slew.tcl
+	flow/eco_power.tcl flow/eco_report.tcl flow/eco_buffer.tcl flow/slew_buffers.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	flow/fill.tcl flow/macro_edges.tcl flow/eco_slew.tcl
 ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/slew_buffers.tcl \
 	flow/vt_swaps.tcl flow/eco_hold.tcl flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl
 ECO_ROUTE_SCRIPTS := flow/eco.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_extract.tcl \

@@ -31,9 +31,9 @@ proc corner_reports {database spef name} {
 # VT ECO
 # The default ECO (ECO_MODE=swap) first changes only the Vt of cells, which keeps every wire of the routed layout: an
 # SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl), and the Vt recovery follows it (flow/eco_power.tcl,
-# left out with ECO_POWER=0). Hold is judged by the corner reports and by sign-off, not repaired. Where pins stay over
-# the slew limit at SS, their nets get buffers (flow/eco_buffer.tcl); where the routing stage left markers, or buffers
-# were added, the changed and marked nets are routed again (ECO ROUTE, below); otherwise no route runs. ECO_MODE=route
+# left out with ECO_POWER=0). Buffers follow only where the swaps leave slew or hold misses (BUFFERS, below); where
+# they were added, or the routing stage left markers, the changed and marked nets are routed again (ECO ROUTE, below);
+# otherwise no route runs. ECO_MODE=route
 # is the repair with buffers and resizing below, whose detailed route took as long as the first one and stopped on
 # pins without access points (DRT-1231) in several sessions.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
@@ -61,27 +61,40 @@ if {$mode eq "swap"} {
         file copy -force $build/11_vt.odb $build/11_swapped.odb
         set swapped_report $build/reports/11_vt.rpt
     }
-    # Pins still over the slew limit at SS get buffers in a session of their own (flow/eco_buffer.tcl).
-    set channel [open $swapped_report]
-    set report [read $channel]
-    close $channel
-    if {![regexp -line {^SS slew\s+(\d+) pins over} $report -> slew_pins]} {
-        error "no slew count in the Vt ECO's report"
-    }
+    # BUFFERS
+    # Three sessions may add buffers, which swaps cannot replace: at SS for pins still over the slew limit
+    # (flow/eco_buffer.tcl), at TT and FF for hold (flow/eco_hold.tcl). On runs/19's route the swapped layout read
+    # -6.7 ps of hold at FF on one scan hop from a lockup latch. Each session reads the last one's database; a session
+    # that changes no net leaves its input as it was.
     set route_input $build/11_swapped.odb
-    if {$slew_pins > 0} {
-        session buffer flow/eco_buffer.tcl ECO_STEP=buffer ECO_CORNER=SS ECO_INPUT=$build/11_swapped.odb \
-            ECO_SPEF=$build/11_route.spef ECO_OUTPUT=$build/11_buffered.odb
-        set route_input $build/11_buffered.odb
+    set changed 0
+    set buffer_steps {
+        buffer SS flow/eco_buffer.tcl
+        hold_tt TT flow/eco_hold.tcl
+        hold_ff FF flow/eco_hold.tcl
+    }
+    foreach {step corner script} $buffer_steps {
+        session $step $script ECO_STEP=$step ECO_CORNER=$corner ECO_INPUT=$route_input ECO_SPEF=$build/11_route.spef \
+            ECO_OUTPUT=$build/11_$step.odb
+        set channel [open $build/logs/11_$step.log]
+        set log [read $channel]
+        close $channel
+        if {![regexp -line "^$step: (\\d+) nets new or changed" $log -> nets]} {
+            error "no count of changed nets in the $step session's log"
+        }
+        if {$nets > 0} {
+            set route_input $build/11_$step.odb
+            incr changed $nets
+        }
     }
     set markers [router_markers $build/reports/10_route_drc.rpt]
-    if {$markers == 0 && $slew_pins == 0} {
+    if {$markers == 0 && $changed == 0} {
         file copy -force $build/11_swapped.odb $build/11_eco.odb
         corner_reports $build/11_eco.odb $build/11_route.spef eco
         puts [join $sessions \n]
         exit
     }
-    puts "the routing stage left $markers markers, the Vt ECO $slew_pins pins over the slew limit: an ECO route follows"
+    puts "the routing stage left $markers markers and the buffer sessions changed $changed nets: an ECO route follows"
 } else {
     set route_input $build/11_repaired.odb
 }
@@ -159,10 +172,16 @@ for {set attempt 1} {1} {incr attempt} {
     if {[llength $new] == 0 || $attempt == 6} {
         error "ECO route session $attempt failed: $error"
     }
+    set added 0
     foreach {- name} $new {
         if {$name ni $pins} {
             lappend pins $name
+            incr added
         }
+    }
+    # A pin met again after its nets were unrouted would stop every further session the same way.
+    if {$added == 0} {
+        error "ECO route session $attempt stopped again on a pin whose nets were unrouted: [lrange $new 1 end]"
     }
     set channel [open $pin_file.new w]
     puts $channel $repaired_sum
@@ -176,9 +195,10 @@ for {set attempt 1} {1} {incr attempt} {
 
 # LAST SLEW MISSES AND FINAL TIMING
 # flow/eco_slew.tcl moves the driver of any pin over the slew limit at SS to a faster Vt of the same master, which
-# keeps every wire, so the extraction stays that of the written database.
+# keeps every wire, so the extraction stays that of the written database. In the Vt ECO the last session also repairs
+# setup by swaps (flow/eco_vt.tcl), since its hold buffers were weighed against their own corner's setup only.
 extract $build/11_eco.odb $build/11_eco.spef
-session slew flow/eco_slew.tcl ECO_STEP=slew ECO_CORNER=SS ECO_INPUT=$build/11_eco.odb ECO_SPEF=$build/11_eco.spef \
-    ECO_SWAP_OUTPUT=$build/11_eco.odb
+session slew [expr {$mode eq "swap" ? "flow/eco_vt.tcl" : "flow/eco_slew.tcl"}] ECO_STEP=slew ECO_CORNER=SS \
+    ECO_INPUT=$build/11_eco.odb ECO_SPEF=$build/11_eco.spef ECO_SWAP_OUTPUT=$build/11_eco.odb
 corner_reports $build/11_eco.odb $build/11_eco.spef eco
 puts [join $sessions \n]

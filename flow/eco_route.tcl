@@ -92,10 +92,16 @@ foreach {rule x y} $drc_markers {
 }
 
 # Nets of the pins that an earlier session's router stopped on (ECO_ROUTE_PINS, separated by spaces) lose their wires
-# before the route.
+# before the route, and so does every signal net with a wire within 1 um of such a pin: on runs/19's layout a second
+# session with only the pin's own net unrouted stopped on the same pin (lane[1].solver/w_data[212]/SE) in round 0.
 if {[info exists ::env(ECO_ROUTE_PINS)] && [string trim $::env(ECO_ROUTE_PINS)] ne ""} {
     set names [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)]
     unroute [lmap name $names {pin_net $name}] "pins without access points in an earlier session"
+    foreach name $names {
+        regexp {^(.*)/([^/]+)$} $name -> instance terminal
+        lassign [[[$block findInst $instance] findITerm $terminal] getAvgXY] - x y
+        unroute [nets_near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] 1.0] "wires near the pin $name"
+    }
 }
 
 # DETAILED ROUTE
