@@ -907,6 +907,11 @@ We build the tree as follows.
   below the gate. Ungated registers and the SRAMs get a stand-in buffer at the tap
   in place of a gate, so that they sit as deep as gated ones. No register or SRAM
   clock pin is on a net that drives buffers or gates.
+* A leaf buffer drives at most 20 registers within 40 µm (half perimeter) and about
+  40 fF. Leaf nets route as signals on M2 to M4, and their wire's resistance sets
+  the far sinks' transition: 32 registers on one leaf read 63.5 ps at TT at the
+  last sink of runs/18's route, and with these limits the largest register clock
+  transition at global route is 41.2 ps at SS (runs/19).
 * A gate drives at most 8 leaf buffers within 80 µm. Where its registers need more,
   the gate is copied, with the same enable and test enable, beside each further
   group of leaf buffers, so that no buffer stands between a gate and its leaf
@@ -952,7 +957,8 @@ yet built to this plan. On the release layout (runs/17) the insertion was 396.3 
 and its late sinks hung one or two fanout buffers below four gates. With the gates
 copied in their place, the tree stage reads 377.5 ps and 55.8 ps of skew on
 placement estimates, and the detailed route 348.8 ps and 61.6 ps before the ECO
-(runs/18). It is still the flow's tree (flow/cts_tree.tcl), because at
+(runs/18). With leaves of at most 20 sinks, the layout of the release run of
+runs/19 reads 343.9 ps and 56.8 ps at SS after its Vt ECO. It is still the flow's tree (flow/cts_tree.tcl), because at
 global route it met the trunk share (90.3%) and came within 3.9 ps of setup, where
 the stock-based tree of runs/03, since removed from the flow, stayed at
 -41.3 ps behind its balancing chains (runs/09). With the
@@ -962,10 +968,12 @@ plan stays over it, the largest units take a gate at their tap in place of their
 bank gates, which still leaves one gate in series.
 
 Vt plan: LVT for flops and clock cells, SLVT for at most 28% of cells, RVT where
-slack allows, which also keeps leakage down for the idle target. The ECO stage ends
-its repair with a Vt recovery session at SS (flow/eco_power.tcl), which moves
-combinational cells one Vt up wherever the aged setup slack through them stays above
-15 ps. On runs/11's layout it took SS leakage of the standard cells from 1.570 to
+slack allows, which also keeps leakage down for the idle target. The ECO stage on the
+routed layout first changes Vt only, so that no wire changes: it mends slew and setup
+by moving cells, flops included, to a faster Vt (flow/eco_vt.tcl), and then runs a
+Vt recovery session at SS (flow/eco_power.tcl), which moves combinational cells one
+Vt up wherever the aged setup slack through them stays above 15 ps. Only where slew
+or hold misses are left does it add buffers and route their nets again. On runs/11's layout it took SS leakage of the standard cells from 1.570 to
 0.861 mW and the SLVT share from 13.9% to 4.7% (runs/12).
 
 Sizes and margins

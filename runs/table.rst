@@ -199,3 +199,13 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 0
      - 13,138 (global route)
+   * - :doc:`19_release`
+     - release run from an empty build folder with bounded leaves and the Vt ECO, to sign-off (not ended): not signed off, an M2 short, 3 slew pins and one FF hold endpoint left
+     - 3
+     - 84,791 (synthesis)
+     - +6.6
+     - 0
+     - +10.6 (SS), -6.7 (FF)
+     - 0
+     - 2 router markers
+     - 12,877

@@ -19,9 +19,16 @@ project's own checks passes but one miss:
   against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
   each recorded in runs/, and it stands in signoff/pending.
 
-The flow at this commit builds a new clock tree (runs/18). It has been routed and
-repaired, but its ECO route and sign-off have not been run, so `make signoff` here
-does not rebuild release 1.0; its commit, d89755e, does.
+The flow at this commit builds a clock tree with copied gates and leaves of at most
+20 sinks, and closes the routed layout with a Vt-only ECO, adding buffers and routing
+again only where the swaps leave misses (runs/18, runs/19). Its release run from an
+empty build folder (runs/19, commit 1eb37f8, before the buffers were added) meets the
+clock report at SS: 343.9 ps of insertion and 56.8 ps of skew in the functional mode.
+It is not release 1.1: its route left an M2 short, and its layout has 3 pins over
+the transition limit at SS and one hold endpoint at -6.7 ps at FF, which need the
+ECO's buffers and a second route; that route stopped on pins without access points
+(DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
+its commit, d89755e, does.
 
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
 
@@ -127,27 +134,30 @@ Open:
 
 - the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
   missed 350 and 80 ps; the geometric trunk reads 396.3 ps and 108.7 ps at SS on the
-  release layout and meets at TT and FF, with its clock transition and register pins
-  within their limits. Its late sinks hang one or two fanout buffers below four gates
-  (runs/18). The flow now copies such gates beside their leaf buffers. Its detailed
-  route, before the ECO stage, reads 348.8 ps and 61.6 ps at SS, but 7 register
-  clock pins at 60.9 to 63.5 ps of transition at TT against 60. The ECO's repair of
-  it passes setup and hold with placement estimates, and its ECO route has not been
-  run to the end;
-- the detailed route spends over an hour in single-thread rounds on one strip of
-  lane 1, where ten bank gates and fifteen leaf buffers stand within 5 x 9 µm
-  (runs/15). The tree stage now spreads the gates and leaf buffers, leaving 8 tree
-  cells in the strip instead of 22, and the detailed route of the new tree took
-  1 h 51 min with no violation left, against 4 h 2 min (runs/18). Synthesis to the
-  end of sign-off took about ten hours in the release run (runs/17);
+  release 1.0 layout, whose late sinks hang one or two fanout buffers below four
+  gates (runs/18). The flow now copies such gates and bounds each leaf to 20 sinks,
+  since leaf wires on M2 and M3 set the far sinks' transition (runs/19). Its release
+  run's layout reads 343.9 ps and 56.8 ps at SS, but that layout is not signed off
+  (below), so release 1.0's figures stand in signoff/pending. On it the idle power
+  ratio at SS misses its 15% limit by a hair (15.03%; release 1.0: 14.5%);
+- the release run of runs/19 did not end: its detailed route (1 h 48 min, 31 rounds)
+  left an M2 short beside weight_store/macro[9], its Vt ECO left 3 pins over the
+  transition limit at SS and one FF hold endpoint at -6.7 ps (a scan hop from a
+  lockup latch), and its Vt recovery took 78 minutes. The flow now adds buffers for
+  those misses and routes their nets again; that is not yet run as a stage;
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
-  not touch, twice in runs/16 and once in runs/17 (the same three pins); the stage
-  restarts it in a fresh session with those nets unrouted, at the cost of about 30
-  minutes a restart. The ECO route of the new tree stopped so twice more, on other
-  scan-flop pins of untouched nets, and the Vt recovery's swaps are not the cause
-  (runs/18). The cause is not known;
-- the ECO route changes the wires of about a third of the trunk nets, which took
-  their share on M6 and M7 from 92.0% to 90.1% (runs/16, runs/18);
+  not touch: twice in runs/16, once in runs/17, three times in runs/18 and three
+  times in runs/19's trial, each time on a D, SI or SE pin of a scan flop. Unrouting
+  the pin's own net did not get past it in runs/19; unrouting every wire within 1 µm
+  of the pin did, and the next session stopped on another pin. The cause is not
+  known;
+- run time: make signoff from an empty build folder reached the final views in
+  3 h 49 min in runs/19 (runs/17: about ten hours across several sessions), with
+  the detailed route (1 h 48 min) and the Vt recovery (78 min) the longest steps;
+  the whole run, sign-off included, has not yet ended in one working session;
+- trunk share: the ECO route of runs/16 took the trunk nets' share on M6 and M7 from
+  92.0% to 90.1%. The Vt ECO keeps every wire; the share of runs/19's layout is in
+  runs/19;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
   four of them, activity terms or their copies held on or changed, are caught by
   `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
@@ -192,37 +202,38 @@ Only `SIGNOFF PASS` from `signoff run signoff/mmse_solver.toml` counts as signed
 make signoff
 ```
 
-builds from synthesis to GDS in build/flow, runs `signoff run
-signoff/mmse_solver.toml` on the final views, then the project's own checks of what
-the command does not measure (`make own-checks`: scan shift, four-state reset, gates
-that open on reset in the synthesized and final netlists, clock report at SS, TT and
-FF in both modes, trunk-layer share, SLVT share, idle power ratio at TT and SS, aged
-timing) and their failing inputs (`make own-faults`). It then writes the hand-off
-views (`make views`: GDS, abstract, timing models at SS, TT and FF, netlists, SPEF and
-SDC resolved by mode and corner) into build/views and reads each back (`make
-views-check`, with its failing inputs in `make views-faults`). doc/integration.rst
-says what each view holds and how to read it. `make reports` writes the aged timing,
-the transitions at every corner and mode, the trunk-layer share and the idle power
-ratio of the final layout into build/reports. `make signoff SIGNOFF_FLAGS=--record`
-also writes the sign-off figures to runs/signoff.csv. On 8 threads, synthesis to the routed
-layout took about three hours in runs/11 (two and a half in the detailed route), the
-ECO's repair about one hour and its route over one and a half in runs/12, and
-sign-off about one hour on 14 threads (70 minutes on 9 in runs/15). runs/15's
-detailed route took 3 h 35 min on 12 threads, over an hour of it in rounds that used
-one thread, runs/16's ECO route 92 minutes on 12 threads, and its sign-off 57 minutes
-on 9. Each stage saves a database and is made again only when the content of a
-file that it reads changes, not its date (checksums under build/stamps), so a build
-folder kept from an earlier checkout of the same files resumes where it stopped.
-`make cts`,
-`make route`, `make eco-repair`, `make eco`, `make final` and `make gds` restart
-from the stage before. The ECO's repair (`make eco-repair`, 11_repaired.odb) and
-its route (`make eco`) are stages of their own. `ECO_ROUTE_PINS` names pins that an
-earlier ECO route stopped on, whose nets are unrouted first (the stage keeps those it
-meets in build/flow/11_route_pins.txt under the repaired database's checksum, so a
-stopped stage starts again with them), `ECO_POWER=0` leaves
-out the repair's Vt recovery, and
-`make hold-buffers` counts the hold buffers of a database by class, and `make
-pin-density` lists the densest 5 µm bins of signal pins of the placed database.
+builds from synthesis to GDS in build/flow, then runs three lanes side by side:
+`signoff run signoff/mmse_solver.toml` on the final views (8 threads,
+`SIGNOFF_THREADS`); the project's own checks of what the command does not measure
+(`make own-checks`: scan shift, four-state reset, gates that open on reset in the
+synthesized and final netlists, clock report at SS, TT and FF in both modes,
+trunk-layer share, SLVT share, idle power ratio at TT and SS, aged timing) and their
+failing inputs (`make own-faults`); and the hand-off views (`make views`: GDS,
+abstract, timing models at SS, TT and FF, netlists, SPEF and SDC resolved by mode and
+corner) written into build/views and each read back (`make views-check`, with its
+failing inputs in `make views-faults`). Each lane runs to its end and make fails if
+any fails. doc/integration.rst says what each view holds and how to read it. `make
+reports` writes the aged timing, the transitions at every corner and mode, the
+trunk-layer share and the idle power ratio of the final layout into build/reports.
+`make signoff SIGNOFF_FLAGS=--record` also writes the sign-off figures to
+runs/signoff.csv.
+
+Each stage saves a database and is made again only when the content of a file that
+it reads changes, not its date (checksums under build/stamps), so a build folder
+kept from an earlier checkout of the same files resumes where it stopped. `make
+cts`, `make route`, `make eco`, `make final` and `make gds` restart from the stage
+before. The ECO stage (`make eco`, 11_eco.odb) first changes only the Vt of cells on
+the routed layout, so every wire stays: slew and setup by swaps to a faster Vt, then
+a Vt recovery for leakage (`ECO_POWER=0` leaves it out). Sessions at SS, TT and FF
+then add buffers where slew or hold misses are left, and only then, or where the
+route left markers, are those nets routed again. `ECO_MODE=route` selects the earlier
+ECO instead, a repair with buffers and
+resizing (`make eco-repair`, 11_repaired.odb) and a second detailed route (`make
+eco`); that route can stop on pins without access points (DRT-1231), and
+`ECO_ROUTE_PINS` and build/flow/11_route_pins.txt then name the pins whose nets the
+next session unroutes first. `make hold-buffers` counts the hold buffers of a
+database by class, and `make pin-density` lists the densest 5 µm bins of signal pins
+of the placed database. Run times are in the run records (runs/).
 
 ## Test command
 
