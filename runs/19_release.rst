@@ -229,6 +229,7 @@ on them. ``make own-checks`` (4 threads, beside the sign-off run and the views):
    RESET XCHECK PASS 11 control outputs known in all 256 core cycles after release
    GATE RESET CHECK PASS
    IDLE POWER FAIL: limit 15.0%, SS: idle 3.891 mW over full load 25.892 mW of standard-cell power, 15.0%
+   AGED TIMING PASS
 
 At SS every sink arrives between 287.1 and 343.9 ps (10 ps bins from 280: 13, 561,
 1,559, 3,512, 2,916, 1,843, 267), one window of 56.8 ps that ends 6.1 ps under the
@@ -262,7 +263,20 @@ when this record was written:
    FAIL  slack        35 of 36 items passed, 1639 s
            fail hold/func/FF: -0.006735 ns (at least 0), scan_lockup_12/Q to lane[0].solver/x_real[8][9]$_DFF_P_/SI; 1 of 24825 endpoints miss, by 0.006735 ns in all
 
-Setup passes at every corner and mode. The hold miss is the one that the stage's FF
+Later verdicts of the same run:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2588 s
+   FAIL  lvs          6 of 7 items passed, 2732 s
+           fail shorts: 1 shorts: lane[2].solver/_00805_ to net7431
+   FAIL  drc          3 of 4 items passed, 2734 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (122.53, 175.67) in mmse_solver; stock blocks have none
+           note: the deck ran on 180 of the die's 900 windows; --seed draws others
+
+Setup passes at every corner and mode. The short is the router's marker. The V1
+marker is a rule that the router does not check; the ECO route can take it through
+ECO_DRC_MARKERS, which unroutes the nets at such a marker. The hold miss is the one that the stage's FF
 report gave, to the picosecond. The worst slew pin reads 234.1 ps at SS in sign-off
 against 173.5 ps in the stage's SS session, which reads the stage's own extraction of
 the routed wires; why the two differ by 60 ps on that net was not looked into, and
@@ -272,9 +286,9 @@ running.
 What is left
 ------------
 
-* The run was stopped with the working session, before sign-off's DRC, LVS, IR,
-  clocks and routing checks and the views' read-back had ended; the M2 short would
-  fail LVS or DRC.
+* The run was stopped with the working session, before sign-off's clocks and
+  routing checks and the views' read-back had ended. Sign-off fails the layout on
+  LVS (the short), DRC (one V1 corner spacing), slew and hold.
 * Release 1.1 needs the ECO stage of commit 1c08117 (buffers for the slew and hold
   misses, then the ECO route) to run as a stage, which it has not, and its ECO route
   to end; it stopped on DRT-1231 in each session tried so far.

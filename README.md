@@ -24,10 +24,10 @@ The flow at this commit builds a clock tree with copied gates and leaves of at m
 again only where the swaps leave misses (runs/18, runs/19). Its release run from an
 empty build folder (runs/19, commit 1eb37f8, before the buffers were added) meets the
 clock report at SS: 343.9 ps of insertion and 56.8 ps of skew in the functional mode.
-It is not release 1.1: its route left an M2 short, and its layout has 3 pins over
-the transition limit at SS and one hold endpoint at -6.7 ps at FF, which need the
-ECO's buffers and a second route; that route stopped on pins without access points
-(DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
+It is not release 1.1: sign-off fails it on an M2 short that the route left (LVS),
+one V1 corner spacing (DRC), 3 pins over the transition limit at SS and one hold
+endpoint at -6.7 ps at FF, which need the ECO's buffers and a second route; that
+route stopped on pins without access points (DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
 its commit, d89755e, does.
 
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
@@ -141,10 +141,11 @@ Open:
   (below), so release 1.0's figures stand in signoff/pending. On it the idle power
   ratio at SS misses its 15% limit by a hair (15.03%; release 1.0: 14.5%);
 - the release run of runs/19 did not end: its detailed route (1 h 48 min, 31 rounds)
-  left an M2 short beside weight_store/macro[9], its Vt ECO left 3 pins over the
-  transition limit at SS and one FF hold endpoint at -6.7 ps (a scan hop from a
-  lockup latch), and its Vt recovery took 78 minutes. The flow now adds buffers for
-  those misses and routes their nets again; that is not yet run as a stage;
+  left an M2 short beside weight_store/macro[9], sign-off's deck found one V1
+  corner spacing, its Vt ECO left 3 pins over the transition limit at SS and one FF
+  hold endpoint at -6.7 ps (a scan hop from a lockup latch), and its Vt recovery took
+  78 minutes. The flow now adds buffers for those misses and routes their nets
+  again; that is not yet run as a stage;
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch: twice in runs/16, once in runs/17, three times in runs/18 and three
   times in runs/19's trial, each time on a D, SI or SE pin of a scan flop. Unrouting
