@@ -1,21 +1,5 @@
 # The 100th flop of chain 3 is taken out of the chain: the flop after it takes its scan input instead.
-proc next_scan_input {net} {
-    while {$net ne "NULL"} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SI"} {
-                return $iterm
-            }
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$buffer eq ""} break
-        set net [[$buffer findITerm Y] getNet]
-    }
-    error "no scan input after net [$net getName]"
-}
+source tests/cases/scan_walk.tcl
 
 set net [[ord::get_db_block] findNet "scan_in\[3\]"]
 for {set position 1} {$position <= 100} {incr position} {

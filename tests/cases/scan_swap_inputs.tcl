@@ -1,21 +1,6 @@
 # The 100th and 101st flops of chain 5 swap their scan inputs: the 100th then takes its own output and drops out of
 # the chain, and the 101st follows the 99th.
-proc next_scan_input {net} {
-    while {$net ne "NULL"} {
-        set buffer ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
-                return $iterm
-            }
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set buffer [$iterm getInst]
-            }
-        }
-        if {$buffer eq ""} break
-        set net [[$buffer findITerm Y] getNet]
-    }
-    error "no scan input after net [$net getName]"
-}
+source tests/cases/scan_walk.tcl
 
 set net [[ord::get_db_block] findNet "scan_in\[5\]"]
 for {set position 1} {$position <= 100} {incr position} {
