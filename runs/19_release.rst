@@ -1,5 +1,5 @@
-Bounded leaves, a Vt-only ECO and a release run that did not end
-=================================================================
+Bounded leaves, a Vt-only ECO and a release run that fails sign-off
+===================================================================
 
 runs/18's tree, routed, read 348.8 ps and 61.6 ps at SS, but 7 register clock pins
 over 60 ps of transition at TT, and its ECO route did not end. This run bounds the
@@ -130,7 +130,8 @@ round 10, 141 of its 215 markers lay in 180 to 190 by 190 to 210 µm, beside
 weight_store/macro[9] and lane 2's weight output registers, and 59 in lane 1's strip
 (140 to 150 by 170 to 180 µm). The two it left are an M3 spacing to the blockage
 under weight_store/macro[9], the kind that runs/16 and runs/17 also left and that
-sign-off's deck passed there, and an M2 short between lane[2].solver/_00805_ and
+sign-off passed there (its routing check counts it on this layout, below), and an
+M2 short between lane[2].solver/_00805_ and
 net7431 at (185.8, 206.5) µm.
 
 The Vt ECO on this route (SS with the grade):
@@ -200,7 +201,8 @@ in a build folder of their own, beside the run:
   nets that have wires within 1 µm of the pin unrouted as well, passed round 0 and
   round 1 (973 violations) and stopped in round 2 on another scan-flop pin,
   weight_store/macro[0].sram.wdata[40]$_DFF_P_/SI. A fourth, with both pins so
-  treated, was running when this record was written (below).
+  treated (229 nets near them unrouted), passed round 0 (2,558 violations) and was
+  stopped in round 1 to give the cores to the last checks.
 
 The flow now unroutes the wires within 1 µm of each such pin and ends the stage if a
 pin is met again, rather than starting up to six sessions that stop the same way.
@@ -241,6 +243,13 @@ release 1.0: 14.5%), with 2.773 mW of it in the clock; at TT it reads 10.6%
 (3.277 of 30.998 mW). The bounded leaves' effect on it was not measured apart from
 the rest of the change. These figures rest on a layout that still has the misses
 above, and adding buffers and routing their nets again will move them slightly.
+
+``make own-faults`` stopped on its second input: the patch that swaps two scan
+inputs of chain 5 walked from a flop's output into a repair buffer on its functional
+fan-out and found no scan input. The walk now searches every buffer breadth first
+(tests/cases/scan_walk.tcl, commit d77fe54); on this run's final layout both scan
+inputs then fail scan shift as they must (chain 3: MISS 665 of 666 flops, chain 5:
+MISS 664 of 665). The rest of make own-faults was started again after that.
 
 The layout picture (runs/19_layout.png) is drawn by ``make layout-picture`` from the
 run's final database.
@@ -286,11 +295,15 @@ running.
 What is left
 ------------
 
-* The run was stopped with the working session, before sign-off's clocks and
-  routing checks and the views' read-back had ended. Sign-off fails the layout on
-  LVS (the short), DRC (one V1 corner spacing), slew and hold.
+* Sign-off ended: SIGNOFF FAIL, 23 checks passed, failed routing (the short and
+  the M3 spacing to macro[9]'s blockage, which sign-off's routing check now counts),
+  drc, lvs, slack and electrical. Its clocks check passed (16 of 16). The views were
+  written and read back (VIEWS CHECK PASS), and their failing inputs ran.
+  ``make own-faults`` stopped on its scan-chain input (above).
 * Release 1.1 needs the ECO stage of commit 1c08117 (buffers for the slew and hold
   misses, then the ECO route) to run as a stage, which it has not, and its ECO route
   to end; it stopped on DRT-1231 in each session tried so far.
-* The whole run, with sign-off, has not ended in one working session: synthesis to
-  the final views took 3 h 49 min here, and the Vt recovery alone 78 minutes.
+* make signoff ran to its end in one working session, in 4 h 48 min (the final
+  views at 3 h 49 min), but on a layout that fails sign-off. The ECO's buffer
+  sessions and second route, with any DRT-1231 restarts, come on top of that, and the
+  Vt recovery alone took 78 minutes.

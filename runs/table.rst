@@ -200,7 +200,7 @@ Figures through the SRAM rest on its typical-only view and are estimates.
      - 0
      - 13,138 (global route)
    * - :doc:`19_release`
-     - release run from an empty build folder with bounded leaves and the Vt ECO, to sign-off (not ended): not signed off, an M2 short, 3 slew pins and one FF hold endpoint left
+     - release run from an empty build folder with bounded leaves and the Vt ECO, synthesis to sign-off: SIGNOFF FAIL (an M2 short, an M3 spacing, one V1 spacing, 3 slew pins, one FF hold endpoint)
      - 3
      - 84,791 (synthesis)
      - +6.6

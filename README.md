@@ -21,13 +21,15 @@ project's own checks passes but one miss:
 
 The flow at this commit builds a clock tree with copied gates and leaves of at most
 20 sinks, and closes the routed layout with a Vt-only ECO, adding buffers and routing
-again only where the swaps leave misses (runs/18, runs/19). Its release run from an
-empty build folder (runs/19, commit 1eb37f8, before the buffers were added) meets the
-clock report at SS: 343.9 ps of insertion and 56.8 ps of skew in the functional mode.
-It is not release 1.1: sign-off fails it on an M2 short that the route left (LVS),
-one V1 corner spacing (DRC), 3 pins over the transition limit at SS and one hold
-endpoint at -6.7 ps at FF, which need the ECO's buffers and a second route; that
-route stopped on pins without access points (DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
+again only where the swaps leave misses (runs/18, runs/19). Its release run, one
+`make signoff` from an empty build folder (runs/19, commit 1eb37f8, before the
+buffers were added), ran to its end in 4 h 48 min, and its layout meets the clock
+report at every corner: 343.9 ps of insertion and 56.8 ps of skew at SS. It is not
+release 1.1: sign-off gives SIGNOFF FAIL (23 checks passed) on an M2 short and an M3
+spacing that the route left (routing, LVS), one V1 corner spacing (DRC), 3 pins over
+the transition limit at SS and one hold endpoint at -6.7 ps at FF, which need the
+ECO's buffers and a second route; that route stopped on pins without access points
+(DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
 its commit, d89755e, does.
 
 ![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
@@ -140,7 +142,7 @@ Open:
   run's layout reads 343.9 ps and 56.8 ps at SS, but that layout is not signed off
   (below), so release 1.0's figures stand in signoff/pending. On it the idle power
   ratio at SS misses its 15% limit by a hair (15.03%; release 1.0: 14.5%);
-- the release run of runs/19 did not end: its detailed route (1 h 48 min, 31 rounds)
+- the release run of runs/19 fails sign-off: its detailed route (1 h 48 min, 31 rounds)
   left an M2 short beside weight_store/macro[9], sign-off's deck found one V1
   corner spacing, its Vt ECO left 3 pins over the transition limit at SS and one FF
   hold endpoint at -6.7 ps (a scan hop from a lockup latch), and its Vt recovery took
@@ -148,14 +150,15 @@ Open:
   again; that is not yet run as a stage;
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
   not touch: twice in runs/16, once in runs/17, three times in runs/18 and three
-  times in runs/19's trial, each time on a D, SI or SE pin of a scan flop. Unrouting
-  the pin's own net did not get past it in runs/19; unrouting every wire within 1 µm
-  of the pin did, and the next session stopped on another pin. The cause is not
-  known;
-- run time: make signoff from an empty build folder reached the final views in
-  3 h 49 min in runs/19 (runs/17: about ten hours across several sessions), with
-  the detailed route (1 h 48 min) and the Vt recovery (78 min) the longest steps;
-  the whole run, sign-off included, has not yet ended in one working session;
+  times in runs/19's trial (a fourth passed round 0 and was stopped), each time on a
+  D, SI or SE pin of a scan flop. Unrouting the pin's own net did not get past it in
+  runs/19; unrouting every wire within 1 µm of the pin did, and the next session
+  stopped on another pin. The cause is not known;
+- run time: make signoff from an empty build folder ran to its end in one working
+  session in runs/19, 4 h 48 min (the final views at 3 h 49 min; runs/17: about ten
+  hours across several sessions), with the detailed route (1 h 48 min) and the Vt
+  recovery (78 min) the longest steps. With the ECO's buffers and second route it
+  will take longer;
 - trunk share: the ECO route of runs/16 took the trunk nets' share on M6 and M7 from
   92.0% to 90.1%. The Vt ECO keeps every wire; the share of runs/19's layout is in
   runs/19;
