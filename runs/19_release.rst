@@ -249,7 +249,8 @@ inputs of chain 5 walked from a flop's output into a repair buffer on its functi
 fan-out and found no scan input. The walk now searches every buffer breadth first
 (tests/cases/scan_walk.tcl, commit d77fe54); on this run's final layout both scan
 inputs then fail scan shift as they must (chain 3: MISS 665 of 666 flops, chain 5:
-MISS 664 of 665). The rest of make own-faults was started again after that.
+MISS 664 of 665). ``make own-faults`` then ran again to its end on the layout, with
+the checkout's fault inputs so changed: "every check failed on its bad input".
 
 The layout picture (runs/19_layout.png) is drawn by ``make layout-picture`` from the
 run's final database.
