@@ -20,6 +20,7 @@ module mmse_channel_store #(
   input  logic                beat_keep,
   input  logic [8:0]          beat_tone,
   input  logic [1:0]          beat_column,
+  input  logic                beat_entry,
   input  logic                flush,
   input  logic                clear_all,
   input  logic                clear_below,
@@ -69,13 +70,16 @@ module mmse_channel_store #(
   // SKID QUEUE
   // Three entries in a ring behind the port register. Every accepted beat enters the ring, so the data registers
   // never wait for the write decision. ch_ready is registered, so it may only be high when the ring and the port
-  // register can take one more beat in the worst case.
+  // register can take one more beat in the worst case. Each entry carries its frame's solve entry, and a flush drops
+  // only the entries of the errored frame, since the last beats of the frame before it can still wait in the ring.
   localparam int DEPTH = 3;
 
   logic [1:0]   queue_count;
   logic [1:0]   write_pointer;
   logic [1:0]   read_pointer;
   logic         queue_keep [DEPTH];
+  logic         queue_entry [DEPTH];
+  logic         queue_drop [DEPTH];
   logic [8:0]   queue_tone [DEPTH];
   logic [1:0]   queue_column [DEPTH];
   logic [127:0] queue_data [DEPTH];
@@ -86,8 +90,14 @@ module mmse_channel_store #(
   logic [1:0]   head_column;
   logic [127:0] head_data;
 
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      queue_drop[k] = flush & (queue_entry[k] == beat_entry);
+    end
+  end
+
   assign head_valid = queue_count != 2'd0;
-  assign head_keep = queue_keep[read_pointer] & ~flush;
+  assign head_keep = queue_keep[read_pointer] & ~queue_drop[read_pointer];
   assign head_tone = queue_tone[read_pointer];
   assign head_column = queue_column[read_pointer];
   assign head_data = queue_data[read_pointer];
@@ -136,10 +146,11 @@ module mmse_channel_store #(
       for (int k = 0; k < DEPTH; k++) begin
         if (beat_valid & (write_pointer == 2'(k))) begin
           queue_keep[k] <= beat_keep;
+          queue_entry[k] <= beat_entry;
           queue_tone[k] <= beat_tone;
           queue_column[k] <= beat_column;
           queue_data[k] <= port_data;
-        end else if (flush) begin
+        end else if (queue_drop[k]) begin
           queue_keep[k] <= 1'b0;
         end
       end

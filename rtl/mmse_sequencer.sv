@@ -13,6 +13,7 @@ module mmse_sequencer #(
   output logic                beat_keep,
   output logic [8:0]          beat_tone,
   output logic [1:0]          beat_column,
+  output logic                beat_entry,
   output logic                flush,
   output logic                clear_all,
   output logic                clear_below,
@@ -111,6 +112,7 @@ module mmse_sequencer #(
   assign beat_keep = belongs & ~ends_bad;
   assign beat_tone = beat_index[10:2];
   assign beat_column = beat_index[1:0];
+  assign beat_entry = beat_parity;
 
   // An error on the solve being dispatched clears every full bit. An error on a frame queued behind another
   // solve clears only the tones below the dispatch pointer, since the older solve holds every tone above it.

@@ -91,6 +91,7 @@ module mmse_solver #(
   logic                 beat_keep;
   logic [8:0]           beat_tone;
   logic [1:0]           beat_column;
+  logic                 beat_entry;
   logic                 flush;
   logic                 clear_all;
   logic                 clear_below;
@@ -194,6 +195,7 @@ module mmse_solver #(
     .beat_keep     (beat_keep),
     .beat_tone     (beat_tone),
     .beat_column   (beat_column),
+    .beat_entry    (beat_entry),
     .flush         (flush),
     .clear_all     (clear_all),
     .clear_below   (clear_below),
@@ -242,6 +244,7 @@ module mmse_solver #(
     .beat_keep     (beat_keep),
     .beat_tone     (beat_tone),
     .beat_column   (beat_column),
+    .beat_entry    (beat_entry),
     .flush         (flush),
     .clear_all     (clear_all),
     .clear_below   (clear_below),

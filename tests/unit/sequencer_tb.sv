@@ -44,6 +44,7 @@ module sequencer_tb #(
   logic                 beat_keep;
   logic [8:0]           beat_tone;
   logic [1:0]           beat_column;
+  logic                 beat_entry;
   logic                 flush;
   logic                 clear_all;
   logic                 clear_below;
@@ -114,6 +115,7 @@ module sequencer_tb #(
     .beat_keep     (beat_keep),
     .beat_tone     (beat_tone),
     .beat_column   (beat_column),
+    .beat_entry    (beat_entry),
     .flush         (flush),
     .clear_all     (clear_all),
     .clear_below   (clear_below),
@@ -161,6 +163,7 @@ module sequencer_tb #(
     .beat_keep     (beat_keep),
     .beat_tone     (beat_tone),
     .beat_column   (beat_column),
+    .beat_entry    (beat_entry),
     .flush         (flush),
     .clear_all     (clear_all),
     .clear_below   (clear_below),
