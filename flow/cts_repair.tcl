@@ -17,7 +17,12 @@ unset_case_analysis [get_ports scan_en]
 # runs with the on-chip variation alone. The slow corner's hold, whose data paths are slow, keeps its margin.
 set_timing_derate -late -cell_delay [expr {1 + $ocv_cell}]
 set_timing_derate -late -cell_delay [expr {1 + $ocv_sram}] [get_lib_cells */fakeram_256x128]
+# Paths from axi_clk into core_clk repair with 25 ps more hold uncertainty. In a two-corner session axi_clk takes
+# the slow corner's latency at the fast corner too, so its launches read late: on runs/19 a lockup latch's scan hop
+# left here with margin read -6.7 ps at FF in sign-off.
+set_clock_uncertainty -hold 33 -from [get_clocks axi_clk] -to [get_clocks core_clk]
 repair_timing -hold -hold_margin 10
+set_clock_uncertainty -hold 8 -from [get_clocks axi_clk] -to [get_clocks core_clk]
 set_timing_derate -late -cell_delay [expr {(1 + $ocv_cell) * (1 + $aging)}]
 set_timing_derate -late -cell_delay [expr {(1 + $ocv_sram) * (1 + $aging)}] [get_lib_cells */fakeram_256x128]
 detailed_placement
