@@ -49,22 +49,22 @@ port has 5 ns each way.
      - core_clk, axi_clk
      - -
      - -
-     - M5, in the gap between the channel and weight stores
+     - M5, in the channel of the north row's first weight pair
    * - north
      - core_rst_n, sym_strobe
      - core_clk
      - 470 ps in
-     - M5, beside the clocks
+     - M5, over the gap between the stores, among the AXI pins
    * - north
      - axi_rst_n
      - axi_clk
      - 470 ps in
-     - M5, beside the clocks
+     - M5, over the gap between the stores, among the AXI pins
    * - north
      - s_axi_* (AXI4-Lite slave)
      - axi_clk
      - 1,180 ps each way
-     - M5, on both sides of the clocks
+     - M5, over the gap between the stores
    * - south
      - scan_en, scan_in[15:0], scan_out[15:0]
      - -
@@ -80,7 +80,8 @@ Clocks
 core_clk (1,176 ps) and axi_clk (2,352 ps) must come from one source and in phase,
 so that every axi_clk rising edge falls on a core_clk rising edge. The block times
 them as related clocks, and paths between them are single-cycle paths at the core
-period. Both clocks enter at the middle of the north edge.
+period. Both clocks enter at the north edge, through the channel of the north row's
+first weight pair.
 
 The block's insertion delay is at most 350 ps and its skew at most 80 ps over both
 trees together. The combiner should match its own clock tree to this insertion

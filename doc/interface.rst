@@ -410,7 +410,10 @@ bits are ignored.
      - RO
      - 0
      - [0] weights-valid, [1] active half (0 = A), [2] shadow half ready, [3] a
-       solve is queued or still writing, [4] inside a frame
+       solve is queued or still writing, [4] inside a frame. Bits 3 and 4 change
+       two cycles after the handshake of the beat that starts or ends a frame. A
+       solve counts in bit 3 until the end of cycle w, or until two cycles after
+       the handshake of its frame's error beat, though its lanes may still run.
    * - 0x010
      - SOLVES
      - RO
@@ -464,6 +467,8 @@ bits are ignored.
      - [15:0] cycles a ready half waits for a strobe before a newer solve may
        overwrite it
 
+Bits not listed read 0.
+
 Access rules:
 
 * A read of an unmapped address (0x00C, 0x038 to 0xFFC) returns 0 with SLVERR. A
@@ -491,7 +496,7 @@ Counter rules:
 * STALLS adds, in every core cycle, the number of lanes whose rsqrt request is not
   granted, the number of lanes whose weight write is held (for any reason, the swap
   rules included), and 1 when a tone is due for dispatch but its lane is busy. At
-  three lanes each boundary between back-to-back solves adds 96 to STALLS.
+  three lanes each boundary between back-to-back solves adds 97 to STALLS.
 * SOLVE_CYCLES is written when the half is marked ready. COUNTER_CLEAR does not
   clear it.
 * SIGMA2 shows the new σ² from two cycles after the ch_first handshake, errored

@@ -116,8 +116,8 @@ back to back with a strobe every 256 cycles and prints the worst solve as
 frame is accepted only when the previous solve dispatches its tone 351, and the
 solve then still needs its 352 tones, the 150 cycles of its last tone and, at
 three lanes, a boundary stall. Tone 0 of a solve goes to lane 0, which at three
-lanes still holds tone 351 of the previous solve, and this costs 96 cycles per
-boundary (86 at five lanes, none at four).
+lanes still holds tone 351 of the previous solve, and this costs 97 cycles per
+boundary (87 at five lanes, none at four).
 
 A ready half can also hold the next solve's weight writes for up to STROBE_WAIT
 cycles (see Solve, swap and combiner read). At three lanes we measured:
@@ -523,16 +523,19 @@ while the unit is in reset.
      - t = (n Y) >> 5, 17 x 11 bits
    * - c+3
      - residual
-     - h = x y0² − 1 from t Y, 23 x 11 bits
+     - h = x y0² − 1 at 2^−22, bits 26 to 10 of t Y (23 x 11 bits) read as a
+       signed number
    * - c+4
      - correction
-     - c = h/2 − 3h²/8 with q = h >> 8
+     - c = h − (q² >> 7) − (q² >> 8) at 2^−23, with q = h >> 8
    * - c+5
      - product
      - P = Y c, 12 x 17 bits
    * - c+6
      - round
      - mantissa = (Y 2^23 + 2^16 − P) >> 17, exponent, valid registered
+
+Every shift rounds toward minus infinity.
 
 valid is high in cycle c+7. The seed table has 128 entries of 11 bits, 64 intervals
 on each of [1, 2) and [2, 4) of the normalized operand, each entry round(2^11 sqrt(2 / (a + b))) over its interval [a, b),
