@@ -37,7 +37,7 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fil
 # the Vt recovery in both.
 ECO_MODE ?= swap
 ECO_SWAP_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_vt.tcl flow/vt_swaps.tcl \
-	flow/eco_power.tcl flow/eco_report.tcl flow/eco_buffer.tcl flow/slew_buffers.tcl flow/eco_hold.tcl flow/eco_route.tcl \
+	flow/eco_power.tcl flow/eco_apply_swaps.tcl flow/eco_report.tcl flow/eco_buffer.tcl flow/slew_buffers.tcl flow/eco_hold.tcl flow/eco_route.tcl \
 	flow/fill.tcl flow/macro_edges.tcl flow/eco_slew.tcl
 ECO_REPAIR_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_slow.tcl flow/slew_buffers.tcl \
 	flow/vt_swaps.tcl flow/eco_hold.tcl flow/eco_recheck.tcl flow/eco_power.tcl flow/eco_report.tcl

@@ -30,10 +30,10 @@ proc corner_reports {database spef name} {
 
 # VT ECO
 # The default ECO (ECO_MODE=swap) first changes only the Vt of cells, which keeps every wire of the routed layout: an
-# SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl), and the Vt recovery follows it (flow/eco_power.tcl,
-# left out with ECO_POWER=0). Buffers follow only where the swaps leave slew or hold misses (BUFFERS, below); where
-# they were added, or the routing stage left markers, the changed and marked nets are routed again (ECO ROUTE, below);
-# otherwise no route runs. ECO_MODE=route
+# SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl). Buffers follow only where the swaps leave slew or
+# hold misses (BUFFERS, below); where they were added, or the routing stage left markers, the changed and marked nets
+# are routed again (ECO ROUTE, below); otherwise no route runs. The Vt recovery (flow/eco_power.tcl, left out with
+# ECO_POWER=0) runs last, or beside the route (VT RECOVERY, below). ECO_MODE=route
 # is the repair with buffers and resizing below, whose detailed route took as long as the first one and stopped on
 # pins without access points (DRT-1231) in several sessions.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
@@ -53,20 +53,14 @@ if {$mode eq "swap"} {
     extract $build/10_route.odb $build/11_route.spef
     session vt flow/eco_vt.tcl ECO_STEP=vt ECO_CORNER=SS ECO_INPUT=$build/10_route.odb ECO_SPEF=$build/11_route.spef \
         ECO_SWAP_OUTPUT=$build/11_vt.odb
-    if {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"} {
-        session power flow/eco_power.tcl ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb \
-            ECO_SPEF=$build/11_route.spef ECO_SWAP_OUTPUT=$build/11_swapped.odb
-        set swapped_report $build/reports/11_power.rpt
-    } else {
-        file copy -force $build/11_vt.odb $build/11_swapped.odb
-        set swapped_report $build/reports/11_vt.rpt
-    }
+    set power [expr {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"}]
+
     # BUFFERS
     # Three sessions may add buffers, which swaps cannot replace: at SS for pins still over the slew limit
     # (flow/eco_buffer.tcl), at TT and FF for hold (flow/eco_hold.tcl). On runs/19's route the swapped layout read
     # -6.7 ps of hold at FF on one scan hop from a lockup latch. Each session reads the last one's database; a session
     # that changes no net leaves its input as it was.
-    set route_input $build/11_swapped.odb
+    set route_input $build/11_vt.odb
     set changed 0
     set buffer_steps {
         buffer SS flow/eco_buffer.tcl
@@ -87,14 +81,36 @@ if {$mode eq "swap"} {
             incr changed $nets
         }
     }
+
+    # VT RECOVERY
+    # flow/eco_power.tcl moves cells to a higher Vt where SS setup allows, on 11_vt.odb. With no ECO route it runs
+    # here and its database is the ECO's. Where a route follows, it runs beside the route in a session of its own,
+    # and its swaps go onto the routed database afterwards (flow/eco_apply_swaps.tcl), since it took 78 minutes on
+    # runs/19.
+    set power_args [list ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb ECO_SPEF=$build/11_route.spef \
+        ECO_SWAP_OUTPUT=$build/11_swapped.odb]
     set markers [router_markers $build/reports/10_route_drc.rpt]
     if {$markers == 0 && $changed == 0} {
-        file copy -force $build/11_swapped.odb $build/11_eco.odb
+        if {$power} {
+            session power flow/eco_power.tcl {*}$power_args
+            file copy -force $build/11_swapped.odb $build/11_eco.odb
+        } else {
+            file copy -force $build/11_vt.odb $build/11_eco.odb
+        }
         corner_reports $build/11_eco.odb $build/11_route.spef eco
         puts [join $sessions \n]
         exit
     }
     puts "the routing stage left $markers markers and the buffer sessions changed $changed nets: an ECO route follows"
+    if {$power} {
+        # The session's exit status goes to a file of its own, which the wait below reads.
+        file delete $build/11_power_masters.txt $build/logs/11_power.status
+        set power_start [clock seconds]
+        set power_threads [expr {max(1, [ord::thread_count] / 4)}]
+        exec sh -c "env $power_args openroad -no_init -threads $power_threads -exit flow/eco_power.tcl \
+            > $build/logs/11_power.log 2>&1; echo \$? > $build/logs/11_power.status" &
+        puts "session power started beside the ECO route, $power_threads threads"
+    }
 } else {
     set route_input $build/11_repaired.odb
 }
@@ -138,8 +154,9 @@ if {$mode eq "route" && ![info exists ::env(ECO_ROUTE_ONLY)]} {
 # flow/eco_route.tcl routes in a session of its own. The router can stop on a pin that has lost its access points, on
 # a net that the ECO did not touch (DRT-1231, a scan input of a weight-store flop on runs/11's layout, in round 2), and
 # a retry in the same session starts from a damaged database. The session is then started again from its input
-# (11_repaired.odb, or 11_swapped.odb in the Vt ECO) with the nets of every pin so reported unrouted first, at most six
-# times. ECO_ROUTE_PINS may name such pins, separated by spaces, from an earlier run of the stage on the same input.
+# (11_repaired.odb, or the last buffer session's database in the Vt ECO) with the nets of every pin so reported, and
+# the wires near it, unrouted first, at most six times. ECO_ROUTE_PINS may name such pins, separated by spaces, from
+# an earlier run of the stage on the same input.
 # Pin names hold backslashes, so the names are split on spaces, never read as a Tcl list.
 set pins [expr {[info exists ::env(ECO_ROUTE_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)] : {}}]
 
@@ -153,9 +170,7 @@ if {[file exists $pin_file]} {
     close $channel
     if {[lindex $known 0] eq $repaired_sum} {
         foreach name [lrange $known 1 end] {
-            if {$name ni $pins} {
-                lappend pins $name
-            }
+            lappend pins $name
         }
         puts "[expr {[llength $known] - 1}] pins without access points known from an earlier run on this database"
     }
@@ -172,16 +187,9 @@ for {set attempt 1} {1} {incr attempt} {
     if {[llength $new] == 0 || $attempt == 6} {
         error "ECO route session $attempt failed: $error"
     }
-    set added 0
+    # A pin met again is named once more, and the next session clears twice the radius around it.
     foreach {- name} $new {
-        if {$name ni $pins} {
-            lappend pins $name
-            incr added
-        }
-    }
-    # A pin met again after its nets were unrouted would stop every further session the same way.
-    if {$added == 0} {
-        error "ECO route session $attempt stopped again on a pin whose nets were unrouted: [lrange $new 1 end]"
+        lappend pins $name
     }
     set channel [open $pin_file.new w]
     puts $channel $repaired_sum
@@ -191,6 +199,25 @@ for {set attempt 1} {1} {incr attempt} {
     close $channel
     file rename -force $pin_file.new $pin_file
     puts "ECO route session $attempt stopped on pins without access points; next session unroutes [llength $pins] pins' nets"
+}
+
+# VT RECOVERY ONTO THE ROUTED LAYOUT
+# The recovery session ran in the background, so its exit status is read from the file that it wrote.
+if {$mode eq "swap" && $power} {
+    while {![file exists $build/logs/11_power.status]} {
+        after 10000
+    }
+    after 1000
+    lappend sessions [format "%-14s %5.1f min (beside the route)" power \
+        [expr {([clock seconds] - $power_start) / 60.0}]]
+    set channel [open $build/logs/11_power.status]
+    set status [string trim [read $channel]]
+    close $channel
+    if {$status ne "0" || ![file exists $build/11_power_masters.txt]} {
+        error "the Vt recovery beside the ECO route ended with status $status, see $build/logs/11_power.log"
+    }
+    session apply flow/eco_apply_swaps.tcl ECO_APPLY_INPUT=$build/11_eco.odb \
+        ECO_APPLY_MASTERS=$build/11_power_masters.txt ECO_APPLY_OUTPUT=$build/11_eco.odb
 }
 
 # LAST SLEW MISSES AND FINAL TIMING

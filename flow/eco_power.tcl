@@ -118,7 +118,7 @@ puts "$step: [llength $candidates] candidates; kept out: [join [lmap {kind count
 # it is above the margin, and every batch is timed in full: where an endpoint then falls below the margin, or below
 # its slack before the sweeps if that was lower, the batch's cells on its worst path go back. Timing each cell alone
 # took a quarter of a second a trial on this design.
-set margin 15.0
+set margin 10.0
 set batch 2000
 set floors {}
 foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
@@ -341,6 +341,13 @@ set channel [open $build/reports/11_${step}_swaps.rpt w]
 puts $channel [join $summary \n]
 dict for {name change} $swaps {
     puts $channel "[get_full_name $name] [join $change { to }]"
+}
+close $channel
+
+# The swaps by database name and new master, for flow/eco_apply_swaps.tcl.
+set channel [open $build/11_${step}_masters.txt w]
+dict for {name change} $swaps {
+    puts $channel "[[sta::sta_to_db_inst $name] getName] [get_property $name ref_name]"
 }
 close $channel
 report_power > $build/reports/11_${step}_power.rpt

@@ -93,14 +93,21 @@ foreach {rule x y} $drc_markers {
 
 # Nets of the pins that an earlier session's router stopped on (ECO_ROUTE_PINS, separated by spaces) lose their wires
 # before the route, and so does every signal net with a wire within 1 um of such a pin: on runs/19's layout a second
-# session with only the pin's own net unrouted stopped on the same pin (lane[1].solver/w_data[212]/SE) in round 0.
+# session with only the pin's own net unrouted stopped on the same pin (lane[1].solver/w_data[212]/SE) in round 0,
+# and a third with the nets within 1 um unrouted passed it. A pin named n times clears a radius of 2^(n-1) um.
 if {[info exists ::env(ECO_ROUTE_PINS)] && [string trim $::env(ECO_ROUTE_PINS)] ne ""} {
     set names [regexp -all -inline {\S+} $::env(ECO_ROUTE_PINS)]
-    unroute [lmap name $names {pin_net $name}] "pins without access points in an earlier session"
+    unroute [lsort -unique [lmap name $names {pin_net $name}]] "pins without access points in an earlier session"
+    set counts [dict create]
     foreach name $names {
+        dict incr counts $name
+    }
+    dict for {name count} $counts {
         regexp {^(.*)/([^/]+)$} $name -> instance terminal
         lassign [[[$block findInst $instance] findITerm $terminal] getAvgXY] - x y
-        unroute [nets_near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] 1.0] "wires near the pin $name"
+        set radius [expr {2.0 ** ($count - 1)}]
+        unroute [nets_near [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $radius] \
+            "wires within $radius um of the pin $name"
     }
 }
 

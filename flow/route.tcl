@@ -150,9 +150,11 @@ repair_antennas -iterations 3
 check_antennas -report_file $build/reports/10_antennas.rpt
 
 # DETAILED ROUTE
-# The router stops after 30 rounds: a run that has not converged by then needs a change upstream, not more rounds.
+# The router stops after 40 rounds: a run that has not converged by then needs a change upstream, not more rounds.
+# On runs/19 rounds 17 to 31 took 9 markers down to 2 beside weight_store/macro[9], and each marker left costs an
+# ECO route.
 detailed_route -output_drc $build/reports/10_route_drc.rpt \
-    -droute_end_iter 30 -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1
 
 write_db $build/10_detailed.odb
 
