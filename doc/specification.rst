@@ -649,7 +649,9 @@ kept by the sequencer and the weight store.
 
 * Every frame gets a one-bit solve entry, which alternates from frame to frame. A
   frame that ends in an error is abandoned and the next frame reuses its entry. The
-  entry holds σ² and a count of weight writes.
+  entry holds σ² and a count of weight writes. Each beat in the skid ring carries
+  its frame's entry, and an error drops only the beats of the errored frame, since
+  the last beats of the frame before it can still wait there.
 * A solve is queued from its ch_first until its tone 351 is dispatched, and writing
   from its first dispatch until its 352nd weight write lands. Each lane carries the
   entry of its tone as a tag, so lanes may finish out of order across the boundary

@@ -133,6 +133,25 @@ proc limit_violators {} {
 }
 set violators_before [limit_violators]
 
+# The drivers of a net with a pin already over its limit keep their Vt, since the undo below only guards pins that
+# the sweeps put over. On runs/19 an output port buffer's input stood at 173.5 ps at SS before the recovery and at
+# 234.1 ps in sign-off after it.
+set held {}
+foreach name $violators_before {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        error "no pin $name, which is over its slew or capacitance limit"
+    }
+    foreach driver [get_pins -quiet -of_objects [sta::Pin_net $pin] -filter "direction == output"] {
+        dict set held [get_full_name [sta::Pin_instance $driver]] 1
+    }
+}
+set candidates [lmap candidate $candidates {
+    if {[dict exists $held [get_full_name [lindex $candidate 0]]]} continue
+    set candidate
+}]
+puts "$step: [dict size $held] drivers of nets over their limits keep their Vt"
+
 # Cells in the dict go back to their master there, on the worst path to each endpoint that is too low or loading a
 # net of it, and ahead of each pin newly over its limit, until none is left on such a path. The endpoints' floors are the margin, or their
 # slack before the sweeps if that was lower.
