@@ -268,7 +268,9 @@ mapping of both stores, the 136-MAC count, macro area, row widths, pin escape an
 the combiner's read path.
 
 The drop of beats of an errored frame that wait in the channel port's skid ring
-behind a lane read is covered by +test=frame_flush.
+behind a lane read is covered by +test=frame_flush, as is the keeping of a good
+frame's last beat there when an error beat follows it, in the next cycle or while
+the beat waits behind a lane read.
 
 Mutants left alive
 ------------------

@@ -2034,6 +2034,166 @@ module mmse_solver_tb;
     expect_good_frames(2 * SKID_DEPTH, 2);
   endtask
 
+  // FRAME ERRORS NEXT TO A GOOD FRAME'S LAST BEAT
+  // After a core reset six good frames follow each other with error beats between them, and each must be solved
+  // from its own channel and sigma2. In the first four cases beat 1,407 of the frame ahead is taken two cycles
+  // before a lane read of an odd tone, so it waits in the skid ring through the read, and the error is taken in the
+  // read cycle: ch_first on beat 1, ch_last on beat 1, ch_first with ch_last inside a frame, and ch_first with
+  // ch_last after a stray beat outside a frame. Beat 1,407 sits in each ring entry at least once. The frame after
+  // each of these errors sends beat 0 at once and the rest when the solve ahead has written its last tone, so its
+  // own reads follow its fourth beat on the grid. In the last case ch_first with ch_last comes in the cycle after
+  // beat 1,407, and the last frame follows back to back.
+  localparam int FIRST_ON_BEAT_1 = 0;
+  localparam int LAST_ON_BEAT_1 = 1;
+  localparam int BOTH_INSIDE = 2;
+  localparam int BOTH_AFTER_STRAY = 3;
+  localparam int BOTH_NEXT_CYCLE = 4;
+  localparam int END_CASES = 5;
+
+  // offer_beat_at, moved on to the present cycle when an earlier beat of the sequence came late
+  task automatic offer_beat_from(input longint target, input int frame, input int beat, input bit first,
+                                 input bit last);
+    bit on_time;
+    offer_beat_at(cycle > target ? cycle : target, frame, beat, first, last, on_time);
+  endtask
+
+  // Stray beats outside a frame, which are dropped, so that beat 1,407 of the frame begun next lands in the given
+  // ring entry
+  task automatic align_skid(input int frame, input int entry);
+    longint taken;
+    int count;
+    count = int'((entry + SKID_DEPTH - (beats_taken + BEATS - 1) % SKID_DEPTH) % SKID_DEPTH);
+    for (int s = 0; s < count; s++) send_beat(beat_data(frame, 8 + s), 0, 0, frame_sigma2(frame), taken);
+  endtask
+
+  // Beat 1,407 of the frame in read - 2, the error beats of the case up to the read cycle, and beat 0 of the next
+  // frame in the read cycle where the case leaves it free.
+  task automatic send_frame_end(input int kind, input longint read, input int frame, input int bad, input int next);
+    offer_beat_from(read - 2, frame, BEATS - 1, 0, 1);
+    case (kind)
+      FIRST_ON_BEAT_1: begin
+        offer_beat_from(read - 1, bad, 0, 1, 0);
+        offer_beat_from(read, next, 0, 1, 0);
+      end
+      LAST_ON_BEAT_1: begin
+        offer_beat_from(read - 1, bad, 0, 1, 0);
+        offer_beat_from(read, bad, 1, 0, 1);
+      end
+      BOTH_INSIDE: begin
+        offer_beat_from(read - 1, bad, 0, 1, 0);
+        offer_beat_from(read, bad, 1, 1, 1);
+      end
+      BOTH_AFTER_STRAY: begin
+        offer_beat_from(read - 1, bad, 5, 0, 0);
+        offer_beat_from(read, bad, 1, 1, 1);
+      end
+      default: begin
+        offer_beat_from(read - 1, bad, 1, 1, 1);
+        offer_beat_from(read, next, 0, 1, 0);
+      end
+    endcase
+  endtask
+
+  task automatic test_frame_ends();
+    string name [END_CASES] = '{"ch_first on beat 1", "ch_last on beat 1", "ch_first with ch_last inside a frame",
+                                "ch_first with ch_last after a stray beat", "ch_first with ch_last in the next cycle"};
+    int errors [END_CASES] = '{1, 1, 2, 1, 1};
+    int frame;
+    int next;
+    int bad;
+    int start;
+    int solves;
+    int frame_errors;
+    int tone;
+    longint taken;
+    longint longest;
+    longint first_start;
+    longint read;
+    longint last_due;
+    logic [31:0] data;
+
+    // A strobe in every cycle swaps each half in at its last write, so no weight write is held and every solve
+    // keeps to its dispatch grid.
+    strobe_every(0, -1);
+    strobe_always = 1;
+    reading = 1;
+    read_gap_percent = 0;
+    read_random_order = 0;
+    drive_core_reset(CORE_RESET_CYCLES);
+    solves = 0;
+    frame_errors = 0;
+    start = 0;
+
+    for (int kind = 0; kind < END_CASES; kind++) begin
+      frame = typical_frame[kind % TYPICAL_FRAMES];
+      next = typical_frame[(kind + 1) % TYPICAL_FRAMES];
+      bad = typical_frame[(kind + 2) % TYPICAL_FRAMES];
+      expect_swap(frame);
+
+      // no tone or lane held ahead, so tone 0 starts on the fourth beat
+      if (start == 0) align_skid(bad, 2 * kind % SKID_DEPTH);
+      stream_beats(frame, start, 4, taken, longest);
+      first_start = taken + START_AFTER_FULL;
+      stream_beats(frame, 4, BEATS - 1, taken, longest);
+      expect_free_port(frame, longest);
+
+      // first read of the wanted parity that beat 1,407 can still precede by two cycles
+      tone = int'((cycle + 2 - first_start + tone_period - 1) / tone_period);
+      if (tone % 2 != (kind == BOTH_NEXT_CYCLE ? 0 : 1)) tone++;
+      read = first_start + tone * tone_period;
+      note($sformatf("%s: beat 1,407 of frame %0d in cycle %0d, ring entry %0d, read of tone %0d in cycle %0d",
+                     name[kind], frame, read - 2, beats_taken % SKID_DEPTH, tone, read));
+      send_frame_end(kind, read, frame, bad, next);
+      frame_errors += errors[kind];
+      if (kind == BOTH_NEXT_CYCLE) break;
+
+      core_sample();
+      if (ch_ready)
+        fail($sformatf("ch_ready high in cycle %0d, so no lane read held beat 1,407 of frame %0d in the skid ring in cycle %0d",
+                       cycle, frame, read));
+      core_step();
+      if (kind != FIRST_ON_BEAT_1) begin
+        align_skid(bad, 2 * (kind + 1) % SKID_DEPTH);
+        stream_beats(next, 0, 1, taken, longest);
+      end
+      core_steps(4);
+      expect_register(FRAME_ERRORS_ADDRESS, '1, frame_errors, {"FRAME_ERRORS after ", name[kind]});
+      expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(next), {"SIGMA2 after ", name[kind]});
+      expect_register(STATUS_ADDRESS, 32'(1 << IN_FRAME_BIT), 32'(1 << IN_FRAME_BIT),
+                      {"STATUS in_frame after ", name[kind]});
+
+      // solve ahead complete, and the lane of its tone 351 idle, before the next frame goes on
+      last_due = first_start + (TONES - 1) * tone_period;
+      wait_until_cycle(last_due + lanes * tone_period);
+      do read_register(SOLVES_ADDRESS, data);
+      while (data == solves && cycle < last_due + 2 * lanes * tone_period);
+      if (data == solves + 1) begin
+        solves++;
+        start = 1;
+        continue;
+      end
+      fail($sformatf("%s: frame %0d not solved, SOLVES reads %0d in cycle %0d, expected %0d with tone 351 due in cycle %0d",
+                     name[kind], frame, data, cycle, solves + 1, last_due));
+
+      // An unsolved frame waits for a tone 351 that only the next frame's beats would fill, and every later case
+      // would inherit it. A core reset clears it, and the next case starts from an idle block.
+      if (active < swap_order.size() - 1) void'(swap_order.pop_back());
+      drive_core_reset(CORE_RESET_CYCLES);
+      solves = 0;
+      frame_errors = 0;
+      start = 0;
+    end
+
+    // last frame back to back behind the one ahead
+    expect_swap(next);
+    stream_beats(next, 1, BEATS, taken, longest);
+    wait_combiner(swap_order.size() - 1, SOLVE_LIMIT + 1000);
+    core_steps(200);
+    check_combiner_done();
+    expect_counters(solves + 2, frame_errors, 0, solves + 2);
+    expect_register(SIGMA2_ADDRESS, 32'hFFFF, frame_sigma2(next), "SIGMA2 of the last frame");
+  endtask
+
   // STROBES WITHHELD
   // The last write of a solve lands in cycle w = last beat + SOLVE_CYCLES.
   // Once STROBE_WAIT cycles have passed, a newer solve's first write can be
@@ -2191,7 +2351,10 @@ module mmse_solver_tb;
       "strobe_withheld": test_strobe_withheld();
       "strobe_locked": test_strobe_locked();
       "extremes": test_extremes();
-      "frame_flush": test_frame_flush();
+      "frame_flush": begin
+        test_frame_flush();
+        test_frame_ends();
+      end
       default: fail({"unknown test '", test_name, "'"});
     endcase
     if (failures == 0) expect_idle_units("end of run");
