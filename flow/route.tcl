@@ -19,10 +19,11 @@ set_global_routing_layer_adjustment M6-M7 0.0
 # GLOBAL ROUTE
 # The command is quoted, not braced, so that the report path is substituted before tee runs it. Where clock nets
 # held to M6 and M7 overflow beside their pins, the router drops their spacing rule a few nets at a time and runs its
-# extra iterations again. With 50 iterations before each drop the stage had not ended after 40 minutes, with 3 it
-# took one minute and left no overflow.
+# extra iterations again. With 3 iterations before each drop, runs/19's placement routed without overflow and the
+# next one (runs/20) kept 139 on M6 and M7 after 15 drops, beside the lanes' weight write registers under
+# weight_store/macro[9]; 30 iterations left none and dropped no rule.
 tee -variable route_messages "
-    global_route -congestion_iterations 3 -congestion_report_file $build/reports/10_congestion.rpt \
+    global_route -congestion_iterations 30 -congestion_report_file $build/reports/10_congestion.rpt \
         -allow_congestion -verbose
 "
 set overflow 0
