@@ -33,7 +33,7 @@ proc corner_reports {database spef name} {
 # SS session repairs slew and setup by Vt swaps (flow/eco_vt.tcl). Buffers follow only where the swaps leave slew or
 # hold misses (BUFFERS, below); where they were added, or the routing stage left markers, the changed and marked nets
 # are routed again (ECO ROUTE, below); otherwise no route runs. The Vt recovery (flow/eco_power.tcl, left out with
-# ECO_POWER=0) runs last, or beside the route (VT RECOVERY, below). ECO_MODE=route
+# ECO_POWER=0) runs in the background from the Vt session on (VT RECOVERY, below). ECO_MODE=route
 # is the repair with buffers and resizing below, whose detailed route took as long as the first one and stopped on
 # pins without access points (DRT-1231) in several sessions.
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "swap"}]
@@ -54,6 +54,35 @@ if {$mode eq "swap"} {
     session vt flow/eco_vt.tcl ECO_STEP=vt ECO_CORNER=SS ECO_INPUT=$build/10_route.odb ECO_SPEF=$build/11_route.spef \
         ECO_SWAP_OUTPUT=$build/11_vt.odb
     set power [expr {![info exists ::env(ECO_POWER)] || $::env(ECO_POWER) ne "0"}]
+
+    # VT RECOVERY
+    # flow/eco_power.tcl moves cells to a higher Vt where SS setup allows, on 11_vt.odb, in a session of its own
+    # beside the buffer sessions and any ECO route, since it took 78 minutes on runs/19. With no ECO route its
+    # database is the ECO's; after a route its swaps go onto the routed database (flow/eco_apply_swaps.tcl). The
+    # session's exit status goes to a file of its own, which the wait reads.
+    proc wait_power {} {
+        while {![file exists $::build/logs/11_power.status]} {
+            after 10000
+        }
+        after 1000
+        lappend ::sessions [format "%-14s %5.1f min (in the background)" power \
+            [expr {([clock seconds] - $::power_start) / 60.0}]]
+        set channel [open $::build/logs/11_power.status]
+        set status [string trim [read $channel]]
+        close $channel
+        if {$status ne "0" || ![file exists $::build/11_power_masters.txt]} {
+            error "the Vt recovery ended with status $status, see $::build/logs/11_power.log"
+        }
+    }
+    if {$power} {
+        file delete $build/11_power_masters.txt $build/logs/11_power.status
+        set power_start [clock seconds]
+        set power_threads [expr {max(1, [ord::thread_count] / 4)}]
+        exec sh -c "env ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb ECO_SPEF=$build/11_route.spef \
+            ECO_SWAP_OUTPUT=$build/11_swapped.odb openroad -no_init -threads $power_threads -exit flow/eco_power.tcl \
+            > $build/logs/11_power.log 2>&1; echo \$? > $build/logs/11_power.status" &
+        puts "session power started in the background, $power_threads threads"
+    }
 
     # BUFFERS
     # Three sessions may add buffers, which swaps cannot replace: at SS for pins still over the slew limit
@@ -82,17 +111,10 @@ if {$mode eq "swap"} {
         }
     }
 
-    # VT RECOVERY
-    # flow/eco_power.tcl moves cells to a higher Vt where SS setup allows, on 11_vt.odb. With no ECO route it runs
-    # here and its database is the ECO's. Where a route follows, it runs beside the route in a session of its own,
-    # and its swaps go onto the routed database afterwards (flow/eco_apply_swaps.tcl), since it took 78 minutes on
-    # runs/19.
-    set power_args [list ECO_STEP=power ECO_CORNER=SS ECO_INPUT=$build/11_vt.odb ECO_SPEF=$build/11_route.spef \
-        ECO_SWAP_OUTPUT=$build/11_swapped.odb]
     set markers [router_markers $build/reports/10_route_drc.rpt]
     if {$markers == 0 && $changed == 0} {
         if {$power} {
-            session power flow/eco_power.tcl {*}$power_args
+            wait_power
             file copy -force $build/11_swapped.odb $build/11_eco.odb
         } else {
             file copy -force $build/11_vt.odb $build/11_eco.odb
@@ -102,15 +124,6 @@ if {$mode eq "swap"} {
         exit
     }
     puts "the routing stage left $markers markers and the buffer sessions changed $changed nets: an ECO route follows"
-    if {$power} {
-        # The session's exit status goes to a file of its own, which the wait below reads.
-        file delete $build/11_power_masters.txt $build/logs/11_power.status
-        set power_start [clock seconds]
-        set power_threads [expr {max(1, [ord::thread_count] / 4)}]
-        exec sh -c "env $power_args openroad -no_init -threads $power_threads -exit flow/eco_power.tcl \
-            > $build/logs/11_power.log 2>&1; echo \$? > $build/logs/11_power.status" &
-        puts "session power started beside the ECO route, $power_threads threads"
-    }
 } else {
     set route_input $build/11_repaired.odb
 }
@@ -202,20 +215,8 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 # VT RECOVERY ONTO THE ROUTED LAYOUT
-# The recovery session ran in the background, so its exit status is read from the file that it wrote.
 if {$mode eq "swap" && $power} {
-    while {![file exists $build/logs/11_power.status]} {
-        after 10000
-    }
-    after 1000
-    lappend sessions [format "%-14s %5.1f min (beside the route)" power \
-        [expr {([clock seconds] - $power_start) / 60.0}]]
-    set channel [open $build/logs/11_power.status]
-    set status [string trim [read $channel]]
-    close $channel
-    if {$status ne "0" || ![file exists $build/11_power_masters.txt]} {
-        error "the Vt recovery beside the ECO route ended with status $status, see $build/logs/11_power.log"
-    }
+    wait_power
     session apply flow/eco_apply_swaps.tcl ECO_APPLY_INPUT=$build/11_eco.odb \
         ECO_APPLY_MASTERS=$build/11_power_masters.txt ECO_APPLY_OUTPUT=$build/11_eco.odb
 }
