@@ -4,7 +4,7 @@ RESULTS := $(BUILD)/results
 BACKEND_READ := flow/backend_corners.tcl $(TIMED) flow/check_supplies.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: cts global-route route eco-repair eco hold-buffers final gds layout-picture clock-picture backend
+.PHONY: cts global-route route eco-repair eco close hold-buffers final gds layout-picture clock-picture backend
 
 # CLOCK TREE
 # flow/cts_tree.tcl builds a geometric trunk to fixed taps, with one gate and leaf buffers below each tap, in place
@@ -33,8 +33,8 @@ $(BUILD)/10_route.odb: $(call content,$(BUILD)/9_cts.odb flow/route.tcl flow/fil
 # swaps leave misses; only where they did, or the routing stage left markers, are the changed and marked nets routed
 # again (flow/eco_route.tcl). ECO_MODE=route: slew, setup and hold repair with
 # buffers and resizing, one corner to a session, saved as 11_repaired.odb, then an incremental route of the changed
-# nets, each a stage of its own so that a stopped route restarts from the repaired database. ECO_POWER=0 leaves out
-# the Vt recovery in both.
+# nets, each a stage of its own so that a stopped route restarts from the repaired database. The stage runs with
+# ECO_POWER=0, which leaves out its Vt recovery: the closing stage (below) recovers Vt on the routed layout.
 ECO_MODE ?= swap
 ECO_SWAP_SCRIPTS := flow/eco.tcl flow/eco_extract.tcl flow/eco_session.tcl flow/eco_vt.tcl flow/vt_swaps.tcl \
 	flow/eco_power.tcl flow/eco_apply_swaps.tcl flow/eco_report.tcl flow/eco_buffer.tcl flow/slew_buffers.tcl flow/eco_hold.tcl flow/eco_route.tcl \
@@ -48,7 +48,7 @@ ifeq ($(ECO_MODE),route)
 eco-repair: $(BUILD)/11_repaired.odb
 $(BUILD)/11_repaired.odb: $(call content,$(BUILD)/10_route.odb $(ECO_REPAIR_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_MODE=route ECO_REPAIR_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_repair.log
+	ECO_POWER=0 ECO_MODE=route ECO_REPAIR_ONLY=1 BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_repair.log
 
 $(BUILD)/11_eco.odb: $(call content,$(BUILD)/11_repaired.odb $(ECO_ROUTE_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
@@ -56,22 +56,34 @@ $(BUILD)/11_eco.odb: $(call content,$(BUILD)/11_repaired.odb $(ECO_ROUTE_SCRIPTS
 else ifeq ($(ECO_MODE),swap)
 $(BUILD)/11_eco.odb: $(call content,$(BUILD)/10_route.odb $(ECO_SWAP_SCRIPTS) $(TIMED))
 	mkdir -p $(LOGS) $(REPORTS)
-	ECO_MODE=swap BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
+	ECO_POWER=0 ECO_MODE=swap BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/11_eco.log
 else
 $(error ECO_MODE must be swap or route, not $(ECO_MODE))
 endif
 
+# CLOSING ECO
+# On the ECO's routed layout: nets over the slew limit at any corner get their loads split among drivers of their own
+# and are routed again, the Vt recovery's swaps go on, and SS, TT and FF sessions repair slew and setup by Vt swaps
+# (flow/eco_close.tcl). ECO_POWER=0 leaves out the Vt recovery.
+CLOSE_SCRIPTS := flow/eco_close.tcl flow/eco_slew_pins.tcl flow/eco_split.tcl flow/split_loads.tcl flow/eco_session.tcl \
+	flow/vt_swaps.tcl flow/eco_route.tcl flow/fill.tcl flow/macro_edges.tcl flow/eco_power.tcl flow/eco_apply_swaps.tcl \
+	flow/eco_extract.tcl flow/eco_vt.tcl flow/eco_slew.tcl flow/eco_report.tcl
+close: $(BUILD)/12_close.odb
+$(BUILD)/12_close.odb: $(call content,$(BUILD)/11_eco.odb $(CLOSE_SCRIPTS) $(TIMED))
+	mkdir -p $(LOGS) $(REPORTS)
+	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/eco_close.tcl 2>&1 | tee $(LOGS)/12_close.log
+
 # HOLD BUFFERS
 # The hold repair's buffers in a database, counted with their area by what they delay: paths from input ports, scan
 # hops and functional paths.
-HOLD_DATABASE ?= $(BUILD)/11_eco.odb
+HOLD_DATABASE ?= $(BUILD)/12_close.odb
 hold-buffers:
 	mkdir -p $(REPORTS)
 	DATABASE=$(HOLD_DATABASE) $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | tee $(REPORTS)/hold_buffers.txt
 
 # FINAL VIEWS
 final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v
-$(RESULTS)/6_final.odb: $(call content,$(BUILD)/11_eco.odb flow/finish.tcl $(BACKEND_READ))
+$(RESULTS)/6_final.odb: $(call content,$(BUILD)/12_close.odb flow/finish.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb

@@ -1,7 +1,7 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
 file mkdir $build/results $build/reports
 source flow/backend_corners.tcl
-read_db $build/11_eco.odb
+read_db $build/12_close.odb
 set block [ord::get_db_block]
 source $platform/setRC.tcl
 set ::clock_tree_built 1
