@@ -86,6 +86,8 @@ final: $(RESULTS)/6_final.odb $(RESULTS)/1_synth.v
 $(RESULTS)/6_final.odb: $(call content,$(BUILD)/12_close.odb flow/finish.tcl $(BACKEND_READ))
 	mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	BUILD=$(BUILD) $(BACKEND_OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+# The DEF and netlist have no recipe of their own, so make does not see them change when the final views are made
+# again: runs/20's sign-off read a GDS streamed from the DEF before. Whatever reads them names 6_final.odb too.
 $(RESULTS)/6_final.def $(RESULTS)/6_final.v: $(RESULTS)/6_final.odb
 
 # Sign-off reads the synthesized netlist beside the final views.
@@ -106,7 +108,7 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 gds: $(RESULTS)/6_final.gds
 # The SRAM is a black box with no layout.
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(BUILD)/klayout.lyt
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=mmse_solver -rd in_def=$(RESULTS)/6_final.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
