@@ -9,47 +9,45 @@ swaps at the symbol strobe. It is one flat block on ASAP7, 850 MHz core clock an
 425 MHz AXI4-Lite clock, closed at SS (0.63 V, 100 C) with 5% OCV and a 6% aging
 derate.
 
-**Release 1.0 is not signed off.** It is the layout that one `make signoff` made
-from a clean checkout with an empty build folder at commit d89755e (runs/17).
-`signoff run signoff/mmse_solver.toml` gives **SIGNOFF PASS** on it, with `--record`
-(28 checks passed) and with `--release` (29 checks passed), and every one of the
-project's own checks passes but one miss:
+**The present layout is not signed off.** It is the layout of runs/20: the RTL
+with the skid-ring fix (commit e2c865d, below), laid out by `make signoff` in one
+build folder in which every stage ran again from synthesis, each with the scripts
+that it has at this commit (the stages' checksums under build/stamps matched them). `signoff run
+signoff/mmse_solver.toml --record` gives **SIGNOFF PASS** on it (28 checks passed),
+and every one of the project's own checks passes but one miss:
 
-- clock report at SS: insertion delay 396.3 ps against 350 ps and skew 108.7 ps
-  against 80 ps, in both modes (TT and FF meet). Three clock trees have missed it,
-  each recorded in runs/, and it stands in signoff/pending.
+- clock report at SS: insertion delay 357.3 ps against 350 ps in both modes, with
+  skew 67.9 ps (limit 80 ps) met; TT and FF meet. The 18 sinks after 350 ps hang
+  on two leaves of one lane 1 clock gate whose gate and leaf buffers are LVT below
+  an SLVT trunk (runs/20). It stands in signoff/pending.
 
-The flow at this commit builds a clock tree with copied gates and leaves of at most
-20 sinks, and closes the routed layout with a Vt-only ECO, adding buffers and routing
-again only where the swaps leave misses (runs/18, runs/19). Its release run, one
-`make signoff` from an empty build folder (runs/19, commit 1eb37f8, before the
-buffers were added), ran to its end in 4 h 48 min, and its layout meets the clock
-report at every corner: 343.9 ps of insertion and 56.8 ps of skew at SS. It is not
-release 1.1: sign-off gives SIGNOFF FAIL (23 checks passed) on an M2 short and an M3
-spacing that the route left (routing, LVS), one V1 corner spacing (DRC), 3 pins over
-the transition limit at SS and one hold endpoint at -6.7 ps at FF, which need the
-ECO's buffers and a second route; that route stopped on pins without access points
-(DRT-1231) when it was tried. So `make signoff` here does not rebuild release 1.0;
-its commit, d89755e, does.
+The ECO stage of that run had its Vt recovery started beside the ECO route and
+stopped by hand, with no swap applied, so its database is the one that the ECO stage
+makes with `ECO_POWER=0`, as the flow now runs it; the closing stage then recovered
+Vt on the routed layout. `make signoff` at this commit makes every stage the same
+way, but has not been run here from an empty build folder; the stages' times in
+runs/20 add up to about 9 hours (below).
 
-![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/16_layout.png)
+**Release 1.0** (commit d89755e, runs/17) was made by one `make signoff` from an
+empty build folder, and sign-off gives SIGNOFF PASS on it (28 checks with
+`--record`, 29 with `--release`), with every own check passing but the clock report
+at SS (396.3 ps of insertion and 108.7 ps of skew). Its RTL has the skid-ring fault
+that commit e2c865d mends: a frame error next to a good frame's last beat loses that
+beat (below). `make signoff` here does not rebuild release 1.0; its commit does.
 
-The picture is drawn by `make layout-picture` from the final database of runs/16,
-which the release run made again byte for byte.
+![Final layout: standard cells coloured by unit, SRAMs outlined, the clock trunk in black](runs/20_layout.png)
 
-On the release layout setup at SS reads +1.5 ps, hold +22.0 / +14.2 / +5.1 ps at SS /
-TT / FF, no pin is over the transition limit, and DRC, LVS, routing, clocks, IR drop
-(0.43%) and power pass (runs/signoff.csv). The RTL is the present one (the lanes' W
-staging register, commit a9e4411), with each lane's schedule ROM padded in placement
-(faa0728). Its stages were first made across runs/14 to runs/16, where two of the
-ECO's steps were run by hand before the ECO stage made them itself; the release run
-made every stage with the flow alone.
+The picture is drawn by `make layout-picture` from the final database of runs/20.
+
+On it setup at SS reads +1.4 ps, hold +22.9 / +16.2 / +6.4 ps at SS / TT / FF, no
+pin is over the transition limit at any corner, and DRC, LVS, routing, clocks, IR
+drop (0.45%) and power pass (runs/signoff.csv, sign-off of runs/20).
 
 The frozen RTL's whole run (runs/03, commit 1eb4525) and its ECO (runs/04) came
 before; rows of the table below that name them have not been measured again on the
 new RTL.
 
-## RTL freeze and the change after it
+## RTL freeze and the changes after it
 
 The RTL was frozen at commit c2162b8 with LANES = 3: 85,133 cells after synthesis
 (105,135 placed with taps, the clock tree and repair), a 297 x 297 µm die, and 52.1%
@@ -73,6 +71,14 @@ register and loads the output register from it a cycle later, so w_req comes in
 cycle 149 instead of 148 and the workload's solve time is 19,348 cycles instead of
 19,347 (commit a9e4411; 84,791 cells after synthesis in runs/14).
 
+A third change came after release 1.0 (commit e2c865d). Each entry of the channel
+port's skid ring now carries its frame's solve entry, and a frame error drops only
+the entries of the errored frame. In release 1.0's RTL an error beat taken in the
+cycle after a good frame's last beat, or while that beat waited behind a lane read,
+dropped the beat, so the good frame was solved with a wrong tone 351 or not at all,
+and the frame after it could be lost. `+test=frame_flush` covers both cases. The
+solve times are unchanged.
+
 ## Targets and results
 
 Figures name the run that made them; runs/ holds the records and the run table.
@@ -87,30 +93,32 @@ the ECO's route of acd0eb2 and its Vt swap for slew, now part of the ECO stage
 (e8ddf07), on runs/15's repaired database. runs/17 is the release run, made with
 the flow of d89755e from an empty build folder; its final database equals runs/16's
 byte for byte, and every figure that it measured equals runs/16's, so rows name both.
+runs/20 is the layout of the RTL with the skid-ring fix, every stage made with the
+scripts of this commit (the ECO stage as with `ECO_POWER=0`, above).
 Figures through an SRAM rest on its typical-only view and are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS with OCV and aging | 0 ps | +1.5 ps (sign-off, extracted final layout after the ECO); TT and FF met (+217.1, +300.7 ps in the ECO's reports); -6.4 ps on runs/15's routed layout before the ECO | runs/17, runs/16, runs/15 |
-| hold at SS, TT, FF | 0 ps | +22.0 ps, +14.2 ps, +5.1 ps (final layout after the ECO; the frozen RTL read -95.4, -48.6, -43.8 ps routed) | runs/17, runs/16, runs/03 |
-| aged timing, one late cell derate of 1.113 set last | no violation | +1.5 ps, TNS 0, on the final layout after the ECO | runs/17, runs/16 (`make aged-final`) |
+| setup at SS with OCV and aging | 0 ps | +1.4 ps (sign-off, final layout after the closing stage); TT and FF met (+206.3, +293.6 ps); release 1.0: +1.5 ps | runs/20, runs/17 |
+| hold at SS, TT, FF | 0 ps | +22.9 ps, +16.2 ps, +6.4 ps (sign-off, final layout); release 1.0: +22.0, +14.2, +5.1 ps; the frozen RTL read -95.4, -48.6, -43.8 ps routed | runs/20, runs/17, runs/03 |
+| aged timing, one late cell derate of 1.113 set last | no violation | +1.4 ps, TNS 0, on the final layout; release 1.0: +1.5 ps | runs/20, runs/17 (`make aged-final`) |
 | solve time, last beat to last weight | 20,400 cycles | 19,348 (workload), 20,117 with a full strobe wait | `+test=workload`, `+test=strobe_withheld` |
 | combiner read latency | 5 cycles | 4 | testbench, every run |
 | accuracy of W against double precision | not given | −57.9 dB at the 99th percentile, σ² from 2⁻⁸ to 1 | `python3 model/accuracy.py` |
-| instances | about 85,000 at three lanes (ceiling 100,000) | 84,791 after synthesis with the W staging register, the 24 SRAM macros among them (sign-off counts the 84,767 others); 84,721 before it, 85,133 frozen | runs/14, runs/07, runs/03 |
+| instances | about 85,000 at three lanes (ceiling 100,000) | 85,191 after synthesis with the skid-ring fix, the 24 SRAM macros among them (sign-off counts the 85,167 others); 84,791 with the W staging register, 84,721 before it, 85,133 frozen | runs/20, runs/14, runs/07, runs/03 |
 | utilization, cells, taps and macros | 52% | 52.1% at the floorplan, 54% routed | runs/02, runs/15 |
 | outline | 88,209 µm² | 297 x 297 µm die, fixed | runs/02 |
-| SLVT share | 28% | 2.9% of 97,942 cells on the final layout after the ECO's Vt recovery; 15.8% of 97,916 on the routed layout before it | runs/17, runs/16, runs/15 (`make vt-share`) |
-| data transition | 150 ps | no pin over at any corner (sign-off, final layout after the ECO; the ECO's route left 3 pins at SS, up to 154.1 ps, and its Vt swap took them under); 46 pins at SS on runs/15's routed layout before the ECO | runs/17, runs/16, runs/15 |
-| insertion delay, skew at SS | 350 ps, 80 ps | 396.3 ps, 108.7 ps on the final layout (296.5 and 79.9 ps at TT, 254.1 and 68.8 ps at FF); 427.3 ps and 142.9 ps on runs/11's routed layout; 576.8 ps, 115.6 ps on the frozen RTL | runs/17, runs/16, runs/11, runs/03 (`make clock-report`) |
-| clock transition | 70 ps (60 ps at register pins at TT) | 63.9 ps at SS, 64.5 ps at FF, 59.5 ps at a register pin at TT on the final layout (165.4 ps at SS on the frozen RTL) | runs/17, runs/16, runs/03 |
-| clock nets on M6 and M7 | 90% of length | 90.1% of 12,328.6 µm on 367 nets on the final layout; 92.0% on runs/15's routed layout before the ECO; 85.2% on runs/11's, before the trunk cells were locked through the repair at global route (runs/13); 39.9% on the frozen RTL | runs/17, runs/16, runs/15, runs/11, runs/03 (`make trunk-share`) |
-| idle to full-load power, TT and SS | 15% | 10.3% at TT (3.074 of 29.868 mW), 14.5% at SS (3.614 of 24.855 mW) on the final layout after the ECO's Vt recovery; 19.0% at SS on runs/15's routed layout before it; 7.1% at TT on the frozen RTL | runs/17, runs/16, runs/15, runs/03 (`make idle-power`) |
-| static IR drop | 2% per rail | 0.43% (3.0 mV) with ideal supplies at the M9 pins (an estimate: SRAM power is an allowance) | runs/17, runs/16 |
-| scan shift through every chain | 16 chains | pass on the final netlist, 10,645 flops | runs/17, runs/16 (`make scan-shift`) |
-| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/17, runs/16 (`make reset-xcheck`) |
-| no gated flop with its reset outside the gate | none | pass on the synthesized and final netlists | runs/17, runs/16 (`make gate-reset`) |
-| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, no routing marker, the kit has no antenna rules (sign-off, final layout after the ECO); 1 routing marker on runs/15's layout before it | runs/17, runs/16, runs/15 |
+| SLVT share | 28% | 3.2% of 98,607 cells on the final layout after the closing stage's Vt recovery; 14.3% of 98,604 before it (runs/20's first sign-off); release 1.0: 2.9% | runs/20, runs/17 (`make vt-share`) |
+| data transition | 150 ps | no pin over at any corner (sign-off, final layout after the closing stage); 10 pins at FF, up to 154.3 ps, on one BUFx12f's 77 loads before it; release 1.0: none over | runs/20, runs/17 |
+| insertion delay, skew at SS | 350 ps, 80 ps | 357.3 ps, 67.9 ps on the final layout (270.6 and 50.9 ps at TT, 234.7 and 45.7 ps at FF); 343.9 and 56.8 ps on runs/19's layout, not signed off; 396.3 ps, 108.7 ps on release 1.0's; 576.8 ps, 115.6 ps on the frozen RTL | runs/20, runs/19, runs/17, runs/03 (`make clock-report`) |
+| clock transition | 70 ps (60 ps at register pins at TT) | 66.3 ps at SS, 67.9 ps at FF, 43.9 ps at a register pin at TT on the final layout; release 1.0: 63.9, 64.5, 59.5 ps (165.4 ps at SS on the frozen RTL) | runs/20, runs/17, runs/03 |
+| clock nets on M6 and M7 | 90% of length | 90.8% of 13,832.9 µm on 363 nets on the final layout; release 1.0: 90.1% of 12,328.6 µm on 367 nets; 39.9% on the frozen RTL | runs/20, runs/17, runs/03 (`make trunk-share`) |
+| idle to full-load power, TT and SS | 15% | 10.3% at TT (3.187 of 31.044 mW), 14.5% at SS (3.758 of 25.866 mW) on the final layout after the closing stage's Vt recovery; 18.4% at SS before it; release 1.0: 10.3% and 14.5%; 7.1% at TT on the frozen RTL | runs/20, runs/17, runs/03 (`make idle-power`) |
+| static IR drop | 2% per rail | 0.45% (3.1 mV) on VDD, 0.42% on VSS, with ideal supplies at the M9 pins (an estimate: SRAM power is an allowance); release 1.0: 0.43% | runs/20, runs/17 |
+| scan shift through every chain | 16 chains | pass on the final netlist, 10,648 flops | runs/20 (`make scan-shift`) |
+| control outputs known after reset | four-state | pass on the RTL and the final netlist | runs/20 (`make reset-xcheck`) |
+| no gated flop with its reset outside the gate | none | pass on the synthesized and final netlists | runs/20 (`make gate-reset`) |
+| DRC, LVS, antennas | clean | DRC clean on the 180 of the die's 900 windows that sign-off's deck drew, LVS traced clean, no routing marker, the kit has no antenna rules (sign-off, final layout) | runs/20, runs/17 |
 
 ## Aging
 
@@ -127,41 +135,40 @@ Closed: the specification and reference model, the RTL at three lanes with one c
 gate level, the testbench (twelve runs, all passing, with mutants and coverage in
 CI, and the RTL-only checks of the activity terms), the constraints by mode with the
 long-life grade, the flow from synthesis to GDS, the hand-off views with their
-read-back and the reports. The release run (runs/17) made the final layout with one
-`make signoff` from a clean checkout, and on it sign-off passes every check
-(SIGNOFF PASS, also with `--release`) and the own checks pass but the clock report at
-SS.
+read-back and the reports. The layout of runs/20, made by `make signoff` with every
+stage run again on the RTL with the skid-ring fix, passes every sign-off check
+(SIGNOFF PASS) and every own check but the clock report at SS; release 1.0
+(runs/17) did the same on its RTL.
 
 Open:
 
-- the clock tree's insertion and skew at SS: three trees, each recorded in runs/,
-  missed 350 and 80 ps; the geometric trunk reads 396.3 ps and 108.7 ps at SS on the
-  release 1.0 layout, whose late sinks hang one or two fanout buffers below four
-  gates (runs/18). The flow now copies such gates and bounds each leaf to 20 sinks,
-  since leaf wires on M2 and M3 set the far sinks' transition (runs/19). Its release
-  run's layout reads 343.9 ps and 56.8 ps at SS, but that layout is not signed off
-  (below), so release 1.0's figures stand in signoff/pending. On it the idle power
-  ratio at SS misses its 15% limit by a hair (15.03%; release 1.0: 14.5%);
-- the release run of runs/19 fails sign-off: its detailed route (1 h 48 min, 31 rounds)
-  left an M2 short beside weight_store/macro[9], sign-off's deck found one V1
-  corner spacing, its Vt ECO left 3 pins over the transition limit at SS and one FF
-  hold endpoint at -6.7 ps (a scan hop from a lockup latch), and its Vt recovery took
-  78 minutes. The flow now adds buffers for those misses and routes their nets
-  again; that is not yet run as a stage;
+- the clock tree's insertion delay at SS: 357.3 ps against 350 on runs/20's
+  layout, with skew met (67.9 ps). Its 18 sinks after 350 ps hang on two leaves of
+  lane[1].solver/_38051_, an LVT clock gate with 96.2 µm of output wire to 6 leaves,
+  whose leaf buffers are LVT too, below an SLVT trunk; a Vt swap of those cells on
+  the routed layout has not been tried. runs/19's layout read 343.9 ps and 56.8 ps;
+  release 1.0's, 396.3 ps and 108.7 ps, and three trees before missed too
+  (signoff/pending);
+- `make signoff` at this commit has not been run from an empty build folder. In
+  runs/20 the stages took about 9 hours in all: synthesis to the tree 36 min, the
+  route 2 h 20 min (its first try stopped in global routing before the 30 congestion
+  iterations), the ECO 2 h 20 min with one DRT-1231 restart, the closing stage 2 h 05
+  min, of which the Vt recovery took 103 min at 4 threads while the rest waited 49
+  min for it, and sign-off with the own checks and views 1 h 15 min. That is more
+  than one working session;
 - the ECO route stops on pins without access points (DRT-1231) on nets that it did
-  not touch: twice in runs/16, once in runs/17, three times in runs/18 and three
-  times in runs/19's trial (a fourth passed round 0 and was stopped), each time on a
-  D, SI or SE pin of a scan flop. Unrouting the pin's own net did not get past it in
-  runs/19; unrouting every wire within 1 µm of the pin did, and the next session
-  stopped on another pin. The cause is not known;
-- run time: make signoff from an empty build folder ran to its end in one working
-  session in runs/19, 4 h 48 min (the final views at 3 h 49 min; runs/17: about ten
-  hours across several sessions), with the detailed route (1 h 48 min) and the Vt
-  recovery (78 min) the longest steps. With the ECO's buffers and second route it
-  will take longer;
-- trunk share: the ECO route of runs/16 took the trunk nets' share on M6 and M7 from
-  92.0% to 90.1%. The Vt ECO keeps every wire; the share of runs/19's layout is in
-  runs/19;
+  not touch: twice in runs/16, once in runs/17, three times in runs/18, three times
+  in runs/19's trial and once in runs/20's ECO stage (the SE pin of a channel-store
+  skid-ring flop), each time on a D, SI or SE pin of a scan flop. Unrouting every
+  wire within 1 µm of the pin got past it in runs/20; runs/20's closing-stage route
+  did not meet it. The cause is not known;
+- the ECO's buffer session puts one buffer on all of a net's loads: on runs/20's
+  layout a BUFx12f on 77 loads left 10 pins over the transition limit at FF, which
+  the closing stage's load split then mended. The buffer session itself does not
+  split loads;
+- the cell density at 180 to 190 x 200 to 210 µm read 89.7% at the tree stage in
+  runs/20, where the lanes' w_data flops and the weight store's write muxes meet
+  below weight_store macro[9]. It routed clean; no floorplan change was tried;
 - sign-off's mutants leave six survivors on the new RTL (doc/design_review.rst);
   four of them, activity terms or their copies held on or changed, are caught by
   `make gate-enables`, and two (a lane's accumulator enable held on, one bit of the
@@ -225,19 +232,32 @@ runs/signoff.csv.
 Each stage saves a database and is made again only when the content of a file that
 it reads changes, not its date (checksums under build/stamps), so a build folder
 kept from an earlier checkout of the same files resumes where it stopped. `make
-cts`, `make route`, `make eco`, `make final` and `make gds` restart from the stage
-before. The ECO stage (`make eco`, 11_eco.odb) first changes only the Vt of cells on
-the routed layout, so every wire stays: slew and setup by swaps to a faster Vt, then
-a Vt recovery for leakage (`ECO_POWER=0` leaves it out). Sessions at SS, TT and FF
-then add buffers where slew or hold misses are left, and only then, or where the
-route left markers, are those nets routed again. `ECO_MODE=route` selects the earlier
-ECO instead, a repair with buffers and
-resizing (`make eco-repair`, 11_repaired.odb) and a second detailed route (`make
-eco`); that route can stop on pins without access points (DRT-1231), and
-`ECO_ROUTE_PINS` and build/flow/11_route_pins.txt then name the pins whose nets the
-next session unroutes first. `make hold-buffers` counts the hold buffers of a
+cts`, `make route`, `make eco`, `make close`, `make final` and `make gds` restart
+from the stage before. The ECO stage (`make eco`, 11_eco.odb) changes only the Vt of
+cells on the routed layout, so every wire stays: slew and setup by swaps to a faster
+Vt at SS. Sessions at SS, TT and FF then add buffers where slew or hold misses are
+left, and only then, or where the route left markers, are those nets routed again;
+that route can stop on pins without access points (DRT-1231), and `ECO_ROUTE_PINS`
+and build/flow/11_route_pins.txt then name the pins whose nets the next session
+unroutes first. The closing stage (`make close`, 12_close.odb) follows on the routed
+layout: the pins over the slew limit at FF, TT and SS, each corner in a session of
+its own; the nets of those pins get their loads split among drivers of their own
+and are routed again; the Vt recovery for leakage, judged in the background from the
+stage's start, goes on (`ECO_POWER=0` leaves it out); and sessions at SS, TT and FF
+repair slew and setup by Vt swaps. `make hold-buffers` counts the hold buffers of a
 database by class, and `make pin-density` lists the densest 5 µm bins of signal pins
 of the placed database. Run times are in the run records (runs/).
+
+The present layout needs none of the following, which stay in the tree outside the
+default build and outside CI. `ECO_MODE=route` selects the earlier ECO, a repair
+with buffers and resizing (`make eco-repair`, 11_repaired.odb, with
+flow/eco_slow.tcl and flow/eco_recheck.tcl) and a second detailed route (`make
+eco`); it made release 1.0's layout, and runs as it did then at commit d89755e. The
+ECO stage's own Vt recovery (flow/eco.tcl without `ECO_POWER=0`) ran after the Vt
+session in runs/19 (commit 1eb37f8), and beside the ECO route, with its swaps put on
+the routed layout by flow/eco_apply_swaps.tcl, at commit eafc57a, where runs/20
+started it and stopped it by hand; the flow now gives the ECO stage `ECO_POWER=0`
+and recovers Vt in the closing stage, which uses flow/eco_apply_swaps.tcl too.
 
 ## Test command
 
