@@ -975,11 +975,14 @@ bank gates, which still leaves one gate in series.
 Vt plan: LVT for flops and clock cells, SLVT for at most 28% of cells, RVT where
 slack allows, which also keeps leakage down for the idle target. The ECO stage on the
 routed layout first changes Vt only, so that no wire changes: it mends slew and setup
-by moving cells, flops included, to a faster Vt (flow/eco_vt.tcl), and then runs a
-Vt recovery session at SS (flow/eco_power.tcl), which moves combinational cells one
-Vt up wherever the aged setup slack through them stays above 15 ps. Only where slew
-or hold misses are left does it add buffers and route their nets again. On runs/11's layout it took SS leakage of the standard cells from 1.570 to
-0.861 mW and the SLVT share from 13.9% to 4.7% (runs/12).
+by moving cells, flops included, to a faster Vt (flow/eco_vt.tcl). Only where slew
+or hold misses are left does it add buffers and route their nets again. The closing
+stage on the ECO's routed layout (flow/eco_close.tcl) splits the loads of any net
+still over the slew limit at some corner, and runs a Vt recovery session at SS
+(flow/eco_power.tcl), which moves combinational cells one Vt up wherever the aged
+setup slack through them stays above 10 ps. On runs/20's layout the recovery took SS
+leakage of the standard cells from 1.620 to 0.787 mW and the SLVT share from 14.3% to
+3.2%.
 
 Sizes and margins
 -----------------

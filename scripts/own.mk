@@ -84,7 +84,7 @@ aged-final:
 # FAILING CASES
 # Each check must fail on its bad input. The stock-routed database is built from the placed one, about a quarter of
 # an hour. The idle power case judges the last idle-power run again against a limit below its figure, and the SLVT
-# case judges the final layout against a limit of 1%, below what the ECO's Vt recovery leaves (2.9%).
+# case judges the final layout against a limit of 1%, below what the closing stage's Vt recovery leaves (3.2% on runs/20).
 OWN_STOCK := build/own/faults/clock_stock_route.odb
 
 $(OWN_STOCK): $(call content,$(OWN_PLACED) tests/cases/clock_stock_route.tcl)
