@@ -86,13 +86,15 @@ first weight pair.
 The block's insertion delay is at most 350 ps and its skew at most 80 ps over both
 trees together. The combiner should match its own clock tree to this insertion
 delay, since the combiner port budgets count from the mean clock arrival at the
-block's registers. The final layout of the present RTL misses both limits at SS
-(signoff/pending): the clock report reads 396.3 ps of insertion and 108.7 ps of skew
-at SS, 296.5 and 79.9 ps at TT and 254.1 and 68.8 ps at FF, with extracted
-parasitics, on the layout after its ECO (runs/16, and the release run runs/17 on the
-same layout). The timing models of a final
-layout give the insertion delay that it has at each corner (Timing models, below). A read presented on comb_rd and comb_addr in cycle k returns
-comb_data and comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
+block's registers. The final layout of the present RTL misses the insertion limit at
+SS (signoff/pending): the clock report reads 357.3 ps of insertion and 67.9 ps of
+skew at SS, 270.6 and 50.9 ps at TT and 234.7 and 45.7 ps at FF, with extracted
+parasitics (runs/20). The report counts from the driving cell that the constraints
+put on the clock port. The timing models give the insertion delay from the port
+itself at each corner (Timing models, below).
+
+A read presented on comb_rd and comb_addr in cycle k returns comb_data and
+comb_valid in cycle k + 4, within the combiner's limit of 5 cycles.
 
 Resets
 ------
@@ -128,20 +130,16 @@ Power
 -----
 
 The power grid and the static IR-drop limit of 2% per rail assume 2.5 mW for each
-SRAM macro accessed every cycle, 60 mW for the 24 macros. The standard cells draw
-33.1 mW at TT under the workload and 2.33 mW idle, a ratio of 7.0% against the
-target of at most 15% (``make reports`` on the final layout of runs/04; runs/03 gave
-7.1%, 2.33 of 33.07 mW).
-These figures are of the frozen RTL, which had a unit gate above every bank gate.
-The present RTL gates each register bank once, on an enable that includes its unit's
-activity. Its routed layout, before the ECO, read 10.8% at TT (3.303 of 30.596 mW)
-and 19.0% at SS (5.074 of 26.693 mW), over the target at SS (runs/15). The ECO's Vt
-recovery moves combinational cells to a higher Vt where slack allows; it cut SS
-leakage from 1.668 to 0.744 mW, and the final layout after the ECO reads 10.3% at TT
-(3.074 of 29.868 mW) and 14.5% at SS (3.614 of 24.855 mW), within the target at both
-(runs/16, ``make idle-power`` and ``make reports``).
-The macros, the reset flops and 210 flops in groups of fewer than 8 run on ungated
-clocks, so an idle block clocks the trunk, the gates' clock pins and little else.
+SRAM macro accessed every cycle, 60 mW for the 24 macros. On the final layout of the
+present RTL the standard cells draw 31.044 mW at TT under the workload and 3.187 mW
+idle, a ratio of 10.3%, and 25.866 and 3.758 mW at SS, 14.5%, within the target of
+at most 15% at both corners (runs/20, ``make idle-power``). That layout is the
+closing stage's, whose Vt recovery moves combinational cells one Vt up where the aged
+setup slack allows (mmse_solver specification, Clock tree). On this layout it took
+the standard cells' SS leakage from 1.620 to 0.787 mW; the layout read 18.4% at SS
+before it. The macros, the reset flops and 210 flops in groups of fewer than 8 run
+on ungated clocks, so an idle block clocks the trunk, the gates' clock pins and little
+else.
 
 Scan
 ----
@@ -159,10 +157,11 @@ Hand-off views
 (build/flow/results/6_final.odb) into build/views, and ``make views-check`` reads each
 of them back with the tool that integration uses. ``make signoff`` runs both after
 the sign-off run. VIEWS_DATABASE and VIEWS_GDS name the final views of another run.
-No view is committed. Release 1.0 is the final layout of the release run (runs/17),
-which equals that of runs/16. Sign-off passes on it, also with its release bars, but
-the block is not signed off, since its insertion delay and skew at SS stay over their
-limits (Clocks, above).
+No view is committed. The final database that ``make views`` reads is the final
+layout of the present RTL, that of runs/20, and the figures below are of its views.
+Sign-off passes on it, but the block is not signed off, since its insertion delay at
+SS is over its limit (Clocks, above). Release 1.0's RTL predates commit e2c865d, so
+on release 1.0 a frame error can drop the last beats of the good frame before it.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +248,7 @@ models carry these derates:
 Setup and hold arcs are scalars, taken at the port's ideal transition. Clock
 uncertainty is not in the arcs, since the top applies its own. Each clock pin carries
 the insertion delay of its tree as clock tree path arcs. At a rising edge, from the
-views of the final layout of runs/04:
+views of runs/20:
 
 .. list-table::
    :header-rows: 1
@@ -259,13 +258,19 @@ views of the final layout of runs/04:
      - TT
      - FF
    * - core_clk
-     - 335.8 and 534.6 ps
-     - 258.2 and 404.9 ps
-     - 213.5 and 344.2 ps
+     - 219.8 and 332.5 ps
+     - 176.4 and 255.5 ps
+     - 153.8 and 224.2 ps
    * - axi_clk
-     - 414.4 and 512.6 ps
-     - 310.1 and 362.3 ps
-     - 251.5 and 294.0 ps
+     - 218.7 and 296.6 ps
+     - 177.2 and 230.7 ps
+     - 156.0 and 203.5 ps
+
+The arcs start at the port with an ideal transition, since the models' constraints
+have no driving cell, whereas the clock report counts from the driving cell's input
+and reaches the root buffer's input at 16.2 ps at SS. The latest core_clk arc at SS,
+332.5 ps, lies 24.8 ps below the report's 357.3 ps (Clocks, above): 16.2 ps of it
+come before the root buffer, and the rest was not traced.
 
 A top that uses the models should follow these rules.
 
@@ -276,14 +281,14 @@ A top that uses the models should follow these rules.
   -early 1.0 and -late 1.0 on its library cell (for example get_lib_cells
   mmse_solver_SS/mmse_solver), since the arcs already carry the block's.
 * Do not judge hold at the block's outputs by the model. It has one clock-to-output
-  arc, the latest, and the earliest comes 108 to 271 ps sooner at SS at the sampled
+  arc, the latest, and the earliest comes 82 to 246 ps sooner at SS at the sampled
   outputs. The netlist and SPEF views give hold there, and
   build/views/work/ports_SS.txt (and its TT and FF files) lists the block's earliest
   clock-to-output at the sampled ports.
 
-The area in the models (46,660 µm²) is that of the cells and macros, not the
+The area in the models (45,983 µm²) is that of the cells and macros, not the
 outline, which the abstract gives. The block's own timing at a few ports, against the
-clock at its port (views of runs/04, 5 fF on outputs):
+clock at its port (views of runs/20, 5 fF on outputs):
 
 .. list-table::
    :header-rows: 1
@@ -295,32 +300,32 @@ clock at its port (views of runs/04, 5 fF on outputs):
      - FF
    * - ch_valid
      - setup, hold
-     - 37.0, 386.1 ps
-     - 13.0, 277.5 ps
-     - 7.3, 229.9 ps
+     - 254.6, 155.6 ps
+     - 152.3, 126.0 ps
+     - 102.7, 120.9 ps
    * - ch_data[0]
      - setup, hold
-     - -263.9, 386.4 ps
-     - -214.6, 280.3 ps
-     - -181.8, 237.3 ps
+     - -74.2, 182.5 ps
+     - -90.7, 150.0 ps
+     - -93.6, 145.9 ps
    * - s_axi_wdata[31]
      - setup, hold
-     - -224.7, 361.3 ps
-     - -193.2, 261.4 ps
-     - -166.1, 223.9 ps
+     - -66.0, 171.9 ps
+     - -89.0, 148.1 ps
+     - -94.9, 147.2 ps
    * - comb_data[0]
      - clock-to-output, latest and earliest
-     - 630.4, 517.9 ps
-     - 449.0, 389.7 ps
-     - 364.8, 316.6 ps
+     - 626.0, 507.0 ps
+     - 434.8, 374.4 ps
+     - 349.5, 299.9 ps
    * - s_axi_rdata[0]
      - clock-to-output, latest and earliest
-     - 645.4, 532.3 ps
-     - 446.8, 392.2 ps
-     - 355.3, 312.7 ps
+     - 529.1, 428.9 ps
+     - 376.3, 323.9 ps
+     - 306.4, 265.2 ps
 
 A negative setup time means that the data may come after the clock edge at the port,
-since the clock reaches the registers several hundred picoseconds later.
+since the clock reaches the registers a few hundred picoseconds later.
 
 Constraints
 ~~~~~~~~~~~
@@ -350,17 +355,17 @@ Parasitics
 
 ASAP7 has one set of extraction rules, and sign-off reads one extraction at SS, TT
 and FF. The view is that extraction, written from the final database by
-flow/views_layout.tcl, and on the final layout of runs/04 it equals
-build/flow/results/6_final.spef but for its date. 566 drivers have no parasitics,
-since their nets have no wires: the 560 dummy loads of the clock tree, the four
-unread address bits and two unloaded outputs in rsqrt.
+flow/views_layout.tcl, and on the final layout of runs/20 it equals
+build/flow/results/6_final.spef but for its date. 6 drivers have no parasitics,
+since their nets have no wires: the four unread address bits (s_axi_araddr[1:0] and
+s_axi_awaddr[1:0]) and two unloaded outputs in rsqrt.
 
 Read-back
 ~~~~~~~~~
 
 ``make views-check`` (scripts/check_views) reads every view once and fails on a
 missing view, on views written from another database, on a read error and on a
-difference over the stated tolerance. On the views of the final layout of runs/04:
+difference over the stated tolerance. On the views of runs/20:
 
 .. list-table::
    :header-rows: 1
@@ -378,26 +383,26 @@ difference over the stated tolerance. On the views of the final layout of runs/0
      - KLayout
      - one top cell, the outline, and the cells and macros against the database's
        instances
-     - pass, 1,375,734 instances
+     - pass, 1,383,915 instances
    * - timing models
      - sta, alone and in a wrapper of one instance
      - the pins against the ports, and setup and hold (within 1.0 ps) and the
        latest clock-to-output at 5 fF (within 2.0 ps) at 25 sampled ports against
        the block's figures from the netlist and SPEF
-     - pass, 44 figures at each corner, setup and hold within 0.01 ps, the latest
-       clock-to-output within 0.4, 0.8 and 0.9 ps at SS, TT and FF. The earliest
-       clock-to-output is listed and not judged.
+     - pass, 44 figures at each corner, setup and hold equal to the 0.1 ps that the
+       read-back prints, the latest clock-to-output within 0.3, 0.6 and 0.7 ps at
+       SS, TT and FF. The earliest clock-to-output is listed and not judged.
    * - netlists
      - Icarus and Yosys
      - compiling, reading, and the instance count against the database
-     - pass, 106,393 and 1,375,734 instances
+     - pass, 98,631 and 1,383,915 instances
    * - SPEF and constraints
      - sta with the netlist, each mode at each corner
      - worst and total negative slack of setup and hold, and the drivers without
        parasitics, against the OpenROAD session that resolved the constraints
        (within 0.5 ps)
-     - pass, equal at all six, for example setup -21.0 ps and hold -13.9 ps in
-       func at SS, and -2.7 ps of hold in func at FF
+     - pass, equal at all six, for example setup +1.4 ps and hold +22.9 ps in
+       func at SS, and +6.4 ps of hold in func at FF
 
 The read-back's figures sit in build/views_check. ``make views-faults`` damages a copy
 of the views in three ways (tests/cases/views_*.sh), a cut SS model, a setup arc

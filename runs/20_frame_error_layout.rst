@@ -215,6 +215,39 @@ below a trunk of SLVT buffers; 10 ps bins of sink arrival from 280 ps: 1, 220, 7
 4,008, 3,402, 1,767, 530, 18. A Vt swap of that gate and its leaves keeps every wire;
 it was not tried in this run.
 
+The hand-off views of the closed layout (``make views`` in the same run, written from
+the final database whose md5 the views record), and their read-back:
+
+.. code-block:: text
+
+   clock tree path arcs, rising, earliest and latest (mmse_solver_<corner>.lib)
+     core_clk  SS 219.8 332.5 ps   TT 176.4 255.5 ps   FF 153.8 224.2 ps
+     axi_clk   SS 218.7 296.6 ps   TT 177.2 230.7 ps   FF 156.0 203.5 ps
+   area 45983.371
+   block timing at sampled ports (build/views/work/ports_<corner>.txt), SS / TT / FF
+     ch_valid         setup 254.6 / 152.3 / 102.7 ps, hold 155.6 / 126.0 / 120.9 ps
+     ch_data[0]       setup -74.2 / -90.7 / -93.6 ps, hold 182.5 / 150.0 / 145.9 ps
+     s_axi_wdata[31]  setup -66.0 / -89.0 / -94.9 ps, hold 171.9 / 148.1 / 147.2 ps
+     comb_data[0]     latest 626.0 / 434.8 / 349.5 ps, earliest 507.0 / 374.4 / 299.9 ps
+     s_axi_rdata[0]   latest 529.1 / 376.3 / 306.4 ps, earliest 428.9 / 323.9 / 265.2 ps
+   LEF PASS: 297.0 x 297.0 um, 1328 pins matched
+   GDS PASS: top mmse_solver, 297.0 x 297.0 um, 1383915 cells and macros
+   LIBERTY SS/TT/FF compared: 44 figures judged each; setup and hold +-0.0 ps,
+     latest clock-to-output within 0.3 / 0.6 / 0.7 ps; earliest listed, 81.8 to
+     246.2 ps before the model's arc at SS
+   NETLIST mmse_solver: reads in Yosys, 98631 instances as in the database
+   NETLIST mmse_solver_physical: reads in Yosys, 1383915 instances as in the database
+   PARASITICS func SS: setup 1.4/1.4, hold 22.9/22.9 (block/views); func FF hold 6.4/6.4
+   PARASITICS: 6 drivers without parasitics at every mode and corner
+   VIEWS CHECK PASS: parts read: gds lef liberty netlist parasitics
+
+The SPEF view differs from build/flow/results/6_final.spef in 4 bytes, all in its date
+line (cmp). A separate sta session on the netlist and SPEF views at SS listed the 6
+drivers without parasitics: s_axi_araddr[1:0], s_axi_awaddr[1:0] and two outputs in
+rsqrt (report_parasitic_annotation -report_unannotated). The clock report's path
+to its latest sink reaches the root buffer's input at 16.2 ps at SS, from the driving
+cell that the constraints put on core_clk; the views' models have no driving cell.
+
 The layout picture (runs/20_layout.png) is drawn by ``make layout-picture`` from
 the run's final database.
 
